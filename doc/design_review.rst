@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+step by step. The cases covered area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's hazards, and the budgets were recomputed. Only faults that a
+failing case could show were kept.
+
+Findings R1 to R11 came from that review. Cases C1 to C6 were worked later
+through the reset, retry and power parts of the specification. Each of them
+held for the plan as it then stood. All fixes are now in the Bravoite-CTA plan
+and the Bravoite-CTA interface. A finding is serious when its case loses or
+corrupts data, hangs a port, or lets a sign-off check pass falsely, and minor
+when it only costs margin or corrects a count.
+
+None of the tests and runs in the last column has run yet. They are the
+planned cover for each finding, and their results will be kept with the run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back 256-byte flits. Flit *n* fills a 16-beat buffer by cycle
+       15 and its verdict comes two or three cycles later, so the beats of
+       flit *n+1* arrive at a full buffer and are lost (68-byte flits need
+       about 7 beats against 5).
+     - serious
+     - The flit buffer is a ring of one flit plus the verdict latency plus
+       one beat. The latency is fixed at 3 cycles and the ring at 20 beats,
+       and the partition area was redone.
+     - back_to_back, workload (``sustained_gbps``), an assertion on buffer
+       occupancy
+   * - R2
+     - Snoop S matches entry 5 in compare stage 1, and the free of entry 5
+       lands in the next cycle, after the stage has latched the match. S
+       waits with mask {5} for a later response that reuses the entry, or
+       forever, and its credit and the requests behind it are stuck.
+     - serious
+     - Frees are bypassed like allocations. Each cycle's free vector clears
+       the partial match in both stages and the mask as it is written, and
+       an entry is not reallocated within two cycles of its free.
+     - tracker pipeline model with a free in any cycle, snoop_collide with
+       the free from two cycles before to two after the compare (S leaves,
+       the request pool refills)
+   * - R3
+     - ``rst_n`` is asserted mid-traffic with ``fab_pN_valid`` and
+       ``s_axi_awready`` at 1. The dividers stop, the synchronously reset
+       flops of the divided domains get no edge, and both outputs stay 1.
+       The fabric takes a stale word, and an AXI write in the first cycle
+       after release is lost.
+     - serious
+     - The divided-domain flops that drive a port's valid or ready are
+       cleared asynchronously by their domain's reset synchronizer and left
+       out of scan.
+     - block_reset at each divider phase (outputs 0 from assertion to
+       release, an AXI access in the first cycle after), four-state reset
+       simulation
+   * - R4
+     - Flit *n* carries response R on line A and fails its CRC. Flit *n+1*
+       carries snoop S on line A, passes, finds no entry and leaves ahead of
+       R. With go-back-N replay, flit *n+1* also arrives twice and returns
+       two credits for one slot.
+     - serious
+     - After a failed flit, later flits are discarded and counted until the
+       replay of the failed flit, recognized by its sequence number.
+     - message model with CRC failure and replay, crc_retry with R(A) in a
+       corrupted flit and S(A) in the next (S leaves once and after R, the
+       pools return to their initial values)
+   * - R5
+     - With the ``clk_rx`` test muxes in ``cta_clock_gen`` at the die centre,
+       ``clk_rx0`` travels about 800 um to the mux and back (about 230 ps at
+       FF) while ``phy_*`` goes straight into the partition. Against the
+       40 ps minimum input delay, each PHY input misses hold by 125 to
+       255 ps in flat timing, which the partition alone does not show.
+     - serious
+     - Each ``clk_rx`` test mux sits in ``cta_port`` beside its ``clk_rx``
+       pin, and ``test_mode`` is a partition pin.
+     - flat timing at FF and SS from ``phy_*`` into the FIFO on ports 0, 3
+       and 7, with each port's ``clk_rx`` latency (planned with the routed
+       levels)
+   * - R6
+     - ``rst_rxN_n`` alone asserted the two thousand flops of the aligner
+       and flit buffer asynchronously. They see the edge tens of picoseconds
+       apart, and in about one assertion in eight a core edge inside that
+       spread hands the decoder a torn slot that has passed its CRC check.
+     - serious
+     - Only the FIFO pointers, their synchronizers and the read-side empty
+       flag take the asynchronous assertion. The aligner, flit buffer and
+       decoder take the synchronized reset on ``clk_core``.
+     - port_reset at varied phases (no corrupt slot at the fabric), a
+       netlist listing of asynchronously cleared flops that feed flops
+       outside their reset, which must be empty (planned with scan
+       insertion)
+   * - R7
+     - The SRAM's read data follows every access, writes included. Bank 1 is
+       read at the first half edge and written at the second, which changes
+       its output 218 ps later, and the next ``clk_qtr`` edge takes stale
+       data as the high half of each word.
+     - serious
+     - Each read is captured in a ``clk_half`` register on the half edge
+       after it. The header SRAM is read in the second half-cycle and
+       written in the first.
+     - workload with the kit's SRAM model at full rate, each fabric word
+       compared with the reference model
+   * - R8
+     - The first core of 630 x 315 um could not hold its columns. Eight
+       columns of 79 um and two 10 um strips need 652 um, and the top's
+       registers alone took more than the 7,200 um² planned for top cells.
+     - serious
+     - The core was derived again from the columns (about 656 x 317 um, top
+       cells about 9,000 um², top utilization about 60%). The skid buffer
+       was dropped, since ``fab_pN_ready`` arrives early enough to be used
+       directly.
+     - floorplan check script and early sign-off run on the first placed
+       DEF (macros inside the die, column widths, top utilization)
+   * - R9
+     - The core-cycle budget used 55 ps clock-to-Q and 25 ps setup. The
+       Liberty gives SDFHx1 97 to 125 ps and 16 to 37 ps at SS, which leaves
+       about 410 ps and 11 RVT gate levels, not 480 ps and 14. A stage built
+       to the old figure misses by about 100 ps.
+     - serious
+     - The budget is restated at 410 ps and 11 gate levels from the Liberty.
+       LVT flops are the alternative, decided at the first placed run.
+     - timing at SS on the first synthesized partition, then placed timing
+       at SS within 5% of the period
+   * - R10
+     - The pass-through bus takes about 92% of the M6 tracks over the
+       partition band after straps and the router's adjustment.
+     - minor
+     - Global route decides whether part of the bus moves to M6 over the
+       SRAM band.
+     - the top's global-route congestion map, kept with its run record
+   * - R11
+     - The plan counted 5 core cycles from the fabric handshake to
+       ``crd_*``, and its registers give 6 to 7.
+     - minor
+     - The count is corrected. It is still within the 12 allowed.
+     - a bench assertion that each freed credit reaches ``crd_*`` within 12
+       core cycles
+   * - C1
+     - The port reset reached the synchronously reset aligner and decoder
+       flops straight from the reset synchronizer, whose assertion is
+       asynchronous. An assertion close to a core edge is seen by some flops
+       at that edge and by others one edge later, which can tear a slot.
+     - serious
+     - The core-side port reset passes two plain ``clk_core`` flops after the
+       reset synchronizer, so its assertion is synchronous too.
+     - port_reset at varied phases, the netlist listing of asynchronously
+       cleared flops (planned with scan insertion)
+   * - C2
+     - A reset that loses the first beats of a flit leaves the aligner on a
+       wrong boundary, and the plan had no way to find the flit boundary
+       again.
+     - serious
+     - Hunt and lock alignment. Two consecutive CRC passes lock, each
+       failure slips one beat or four bytes, and no slots or retries leave
+       while hunting.
+     - port_reset, hunt
+   * - C3
+     - Credits of slots that drained during a port reset were returned as
+       the slots left and then counted again in the initial advertisement,
+       so the partner held them twice and could overflow the queue.
+     - serious
+     - No credit update leaves during the port reset. The initial
+       advertisement replaces the packer's credits and counts only free
+       space.
+     - port_reset (credits advertised plus returned equal the pool), message
+       model
+   * - C4
+     - A port reset in the middle of a four-slot data or CXL.io message
+       leaves a truncated message at the fabric, which the slots of the next
+       message then appear to complete.
+     - serious
+     - An open data or CXL.io message is closed by an abort slot (eom and
+       abort set, no credit).
+     - port_reset
+   * - C5
+     - A second error during a retry (the replayed flit fails too, or the
+       request is lost) leaves the port waiting for a replay that never
+       comes, and the port hangs.
+     - serious
+     - Flits are accepted by sequence number only. In replay wait the
+       request is repeated every 512 core cycles, and duplicates are
+       dropped.
+     - crc_retry, message model
+   * - C6
+     - The top's IR run gave no load to the partitions. It measured the
+       top's cells and SRAMs alone and would pass a grid that fails under
+       the partitions' current.
+     - serious
+     - The top's IR analysis loads each partition's M5 supply pins with that
+       partition's own power from its workload run.
+     - the top's sign-off IR check (planned with the first routed top, open
+       until then)
