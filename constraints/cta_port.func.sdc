@@ -1,0 +1,104 @@
+set_units -time ps -capacitance fF
+
+# CORE CLOCK
+create_clock -name clk_core -period 640 [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# PHY CLOCK
+# 1.5625 GHz plus 100 ppm, the fastest a PHY may run.
+create_clock -name clk_rx -period 639.936 [get_ports clk_rx]
+set_clock_uncertainty -setup 20 [get_clocks clk_rx]
+set_clock_uncertainty -hold 8 [get_clocks clk_rx]
+
+# MODE
+# Functional mode: the clk_rx test mux passes clk_rx to the FIFO write side.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan shift is off. Shift and capture are timed in the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Synthesis builds the clk_rx test mux with a consensus term that reads clk_core as well, and the case
+# analysis can't shut that term off. Only the mux's clk_rx inputs are timed here, so clk_core doesn't
+# reach the FIFO write side in this mode.
+set rx_mux_inputs [get_pins -of_objects [get_nets clk_rx] -filter "direction == input"]
+set rx_mux_names [lmap pin $rx_mux_inputs { get_full_name $pin }]
+foreach pin [get_pins -of_objects [get_cells -of_objects $rx_mux_inputs] -filter "direction == input"] {
+  if {[get_full_name $pin] ni $rx_mux_names} {
+    set_disable_timing $pin
+  }
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 5 [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+
+# PHY RECEIVE
+# The top's budget (256 ps max, 40 ps min from the clk_rxN pin edge) plus the top's path to this edge:
+# about 10 um of wire and an input buffer, up to 30 ps late and 5 ps early, against a clock that may
+# arrive up to 15 ps after the top's pin. The maximum is rounded up to 290 ps.
+set_input_delay -clock clk_rx -max 290 [get_ports {phy_valid phy_data[*]}]
+set_input_delay -clock clk_rx -min 30 [get_ports {phy_valid phy_data[*]}]
+
+# CREDIT UPDATES
+# The top's 256 ps output budget, plus 30 ps for its wire and output buffer and 10 ps for the offset
+# between this partition's mean clock arrival and the top's.
+set_output_delay {*}$core_outside -max 300 [get_ports crd_*]
+set_output_delay {*}$core_outside -min 0 [get_ports crd_*]
+
+# DIVIDER PHASE
+# From clk_core registers above the partition: 40% of the cycle for clock-to-output and column wire.
+set_input_delay {*}$core_outside -max 256 [get_ports {phase_half phase_qtr}]
+set_input_delay {*}$core_outside -min 0 [get_ports {phase_half phase_qtr}]
+
+# CONFIGURATION AND FREES
+# From clk_half and clk_qtr registers in the column above. The divided clocks reach their registers
+# about 115 ps after clk_core (765 against 650 ps of insertion), so with about 120 ps of clock-to-output
+# and 60 ps of column wire these arrive 300 ps into the core cycle.
+set_input_delay {*}$core_outside -max 300 [get_ports {cfg_* qf_*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {cfg_* qf_*}]
+
+# QUEUE WRITES AND STATUS
+# Captured by clk_half registers in the column above, which keep 40% of the core cycle for their wire
+# and setup.
+set_output_delay {*}$core_outside -max 256 [get_ports {qw_* sts_*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {qw_* sts_*}]
+
+# TEST
+set_input_delay {*}$core_outside -max 256 [get_ports scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
+set_output_delay {*}$core_outside -max 256 [get_ports scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+
+# RESETS
+# rst_n is released on clk_core by the clock generator above, and rst_rx_n comes from a top pin
+# about 10 um below, with the PHY budget's 256 ps and 30 ps of wire and buffer.
+set_input_delay {*}$core_outside -max 256 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set rx_outside [at_mean_arrival clk_rx]
+set_input_delay {*}$rx_outside -max 290 [get_ports rst_rx_n]
+set_input_delay {*}$rx_outside -min 0 [get_ports rst_rx_n]
+
+# Both resets assert asynchronously and are released through a synchronizer in each domain, so only
+# their wire is bounded, and their release is not held to a hold check.
+set_max_delay -ignore_clock_latency 640 -from [get_ports {rst_n rst_rx_n}]
+set_false_path -hold -from [get_ports {rst_n rst_rx_n}]
+
+# PHY CROSSINGS
+# The FIFO pointers cross as Gray code through two-flop synchronizers, and the entries are read only
+# after their pointer has crossed. The delay is bounded to half a cycle so that no two pointer bits
+# land a whole cycle apart, and hold is not checked across the asynchronous boundary.
+set_max_delay -ignore_clock_latency 320 -from [get_clocks clk_rx] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 320 -from [get_clocks clk_core] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]

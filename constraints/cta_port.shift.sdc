@@ -1,0 +1,51 @@
+set_units -time ps -capacitance fF
+
+# SHIFT CLOCK
+# Every flop shifts on clk_core, through the test mux on the FIFO write side too.
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# MODE
+# Scan shift: the clk_rx test mux passes clk_core. scan_en is left free, so that shift and capture
+# paths are both timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# Synthesis builds the test mux with a consensus term that reads clk_rx as well, which the case
+# analysis can't shut off. The mux's clk_rx inputs are not timed in this mode.
+set_disable_timing [get_pins -of_objects [get_nets clk_rx] -filter "direction == input"]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 5 [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+
+# PORTS
+# 40% of the shift cycle in and out.
+set data_inputs [get_ports {phy_valid phy_data[*] phase_* cfg_* qf_* scan_en scan_in}]
+set_input_delay {*}$core_outside -max 2000 $data_inputs
+set_input_delay {*}$core_outside -min 0 $data_inputs
+set_output_delay {*}$core_outside -max 2000 [all_outputs]
+set_output_delay {*}$core_outside -min 0 [all_outputs]
+
+# clk_rx reaches nothing in this mode, but as an input it still gets a budget.
+set_input_delay {*}$core_outside -max 2000 [get_ports clk_rx]
+set_input_delay {*}$core_outside -min 0 [get_ports clk_rx]
+
+# RESETS
+set_input_delay {*}$core_outside -max 2000 [get_ports {rst_n rst_rx_n}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rst_n rst_rx_n}]
+
+# Both resets assert asynchronously and are released through a synchronizer, so only their wire is
+# bounded, and their release is not held to a hold check.
+set_max_delay -ignore_clock_latency 640 -from [get_ports {rst_n rst_rx_n}]
+set_false_path -hold -from [get_ports {rst_n rst_rx_n}]
