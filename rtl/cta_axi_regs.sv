@@ -1,6 +1,6 @@
 // AXI4-Lite slave at the west edge and the register bus along the eight port columns.
 module cta_axi_regs #(
-  parameter int TRACKER_ENTRIES = 48
+  parameter int TRACKER_ENTRIES = 58
 ) (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET

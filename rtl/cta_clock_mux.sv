@@ -6,7 +6,20 @@ module cta_clock_mux (
   output logic clk_out
 );
 
-  // select_test is static in each mode, so the mux is never switched under a running clock
-  assign clk_out = select_test ? clk_test : clk_func;
+  logic select_func;
+
+  // Kit cells, so that case analysis on select_test blocks the unused clock at a known pin
+  INVx2_ASAP7_75t_R u_select_inverter (
+    .A (select_test),
+    .Y (select_func)
+  );
+
+  AO22x2_ASAP7_75t_R u_clock_gate_or (
+    .A1 (clk_func),
+    .A2 (select_func),
+    .B1 (clk_test),
+    .B2 (select_test),
+    .Y  (clk_out)
+  );
 
 endmodule

@@ -170,7 +170,7 @@ module cta_top (
 );
 
   // The partition is instantiated without an override, so CONFIG reports its default.
-  localparam int TRACKER_ENTRIES = 48;
+  localparam int TRACKER_ENTRIES = 58;
 
   // CLOCKS AND RESETS
   logic clk_half;
