@@ -18,17 +18,6 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan shift is off. Shift and capture are timed in the shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
-# Synthesis builds the clk_rx test mux with a consensus term that reads clk_core as well, and the case
-# analysis can't shut that term off. Only the mux's clk_rx inputs are timed here, so clk_core doesn't
-# reach the FIFO write side in this mode.
-set rx_mux_inputs [get_pins -of_objects [get_nets clk_rx] -filter "direction == input"]
-set rx_mux_names [lmap pin $rx_mux_inputs { get_full_name $pin }]
-foreach pin [get_pins -of_objects [get_cells -of_objects $rx_mux_inputs] -filter "direction == input"] {
-  if {[get_full_name $pin] ni $rx_mux_names} {
-    set_disable_timing $pin
-  }
-}
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -11,10 +11,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 # paths are both timed.
 set_case_analysis 1 [get_ports test_mode]
 
-# Synthesis builds the test mux with a consensus term that reads clk_rx as well, which the case
-# analysis can't shut off. The mux's clk_rx inputs are not timed in this mode.
-set_disable_timing [get_pins -of_objects [get_nets clk_rx] -filter "direction == input"]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -102,7 +102,9 @@ assertion and its release are synchronous, and no slot can be torn.
 
 While the port reset is asserted (and for as long as ``cfg_enable`` is 0):
 
-- PHY beats are not written into the FIFO.
+- PHY beats are not delivered. During a reset of the ``clk_rx`` domain they
+  are not written into the FIFO, and while ``cfg_enable`` is 0 they are
+  written and dropped by the aligner.
 - No credit update and no retry request leave on ``crd_*``.
 - Slots already past the decoder keep draining to the fabric. Their frees
   reduce the outstanding counts, but their credits are not returned.
@@ -110,8 +112,10 @@ While the port reset is asserted (and for as long as ``cfg_enable`` is 0):
 
 When the port reset ends and ``cfg_enable`` is 1, the aligner hunts for the
 flit boundary, the expected sequence number is 0, and one initial credit
-advertisement (``crd_init``) is sent with each pool less the slots of that
-channel still in the block.
+advertisement (``crd_init``) is sent in the first core cycle after the
+release, with each pool less the slots of that channel still in the block.
+The link partner restarts its sequence numbers at 0 when it sees
+``crd_init``.
 
 The flops in the divided domains that drive a top port's valid or ready
 (``fab_pN_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
@@ -420,7 +424,8 @@ core cycle, and none needs a multicycle exception.
 - ``qw_*`` and ``sts_*`` are partition registers that change only at a core
   edge that is also a ``clk_half`` rising edge (the end of a core cycle with
   ``phase_half`` 0), and hold for two core cycles. The queue manager samples
-  them at the next ``clk_half`` edge.
+  them at the next ``clk_half`` edge, which is a falling edge, one core cycle
+  later.
 - ``qf_*`` change at a ``clk_qtr`` edge and hold for one quarter period. The
   partition samples them at the end of the core cycle with ``phase_qtr`` 1,
   the first core edge after the ``clk_qtr`` edge.
@@ -606,8 +611,13 @@ After a port reset, or when ``cfg_enable`` rises, the aligner is in hunt
 state: it takes some beat boundary as a flit start and checks the CRC of each
 flit at that boundary. A failure moves the boundary on by one beat (256-byte
 flits) or four bytes (68-byte flits). Two consecutive flits that pass lock the
-alignment. In hunt state no slot is delivered and no retry is requested. When
-locked, four consecutive CRC failures return the aligner to hunt state.
+alignment; a null flit counts as a pass. The flits seen while hunting,
+including the two that lock, are not delivered and their sequence numbers are
+not used. In hunt state no slot is delivered and no retry is requested. When
+locked, four consecutive CRC failures return the aligner to hunt state, and
+the fourth also moves the boundary on. A flit that is being framed when a
+failure moves the boundary is ignored without a count. ``cfg_flit_256`` must
+not change outside a port reset or while the port is enabled.
 
 Acceptance and retry
 ~~~~~~~~~~~~~~~~~~~~
@@ -698,8 +708,12 @@ Credits
 Credits are counted in slots per channel. A credit returns only when its slot
 has left the block at the fabric, so a held snoop's credit is withheld until
 it has been released and taken. Each update returns the slots of one fabric
-word, at most four per channel. A slot's credit reaches ``crd_*`` within 12
-core cycles of the fabric handshake that takes it.
+word, at most four per channel, and a word that returns no credit (abort slots
+only) sends no update. The four counts read 0 in a cycle without an update.
+A retry request may share a cycle with a credit update. A slot's credit
+reaches ``crd_*`` within 12 core cycles of the fabric handshake that takes it
+(the design takes 5: the ``qf_*`` register loads on the handshake edge and
+``crd_*`` four core cycles later).
 
 .. list-table:: Credit pools
    :header-rows: 1
@@ -717,7 +731,8 @@ core cycles of the fabric handshake that takes it.
 
 Each port's queue holds 256 words, and a word holds at least one slot (a
 partly filled word is closed by a flush after 8 core cycles with no new
-slot). The pools sum to at most 16 + 64 + 112 + 32 = 224 slots, so no legal
+slot). With ``TRACKER_ENTRIES`` at 58 the pools sum to 218 slots, and to at
+most 16 + 64 + 112 + 32 = 224 over the legal range, so no legal
 sequence from the link partner can overflow the queue. The 32 words left over
 hold the abort slots of 16 port resets during one fabric stall. A word that
 arrives at a full queue is dropped and counted as an overflow.
@@ -729,9 +744,14 @@ AXI4-Lite, 32-bit data, 12-bit byte address, on ``clk_half``. The slave takes
 one transaction at a time. ``s_axi_awready`` and ``s_axi_wready`` are 1
 together, for one cycle, when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are
 1 and no write is in progress; ``s_axi_arready`` is 1 for one cycle when
-``s_axi_arvalid`` is 1 and no read is in progress. A read returns at most 24
-``clk_half`` cycles after its handshake, a write response at most 24 cycles
-after its handshake. Unmapped addresses answer SLVERR (2), mapped ones OKAY
+``s_axi_arvalid`` is 1 and no read is in progress. The ready outputs are
+registered, so they rise at the earliest one cycle after the valid inputs.
+Reads and writes are independent, one of each at a time, and a read that
+meets a write to the same register in one cycle returns the old value. A read
+returns at most 24 ``clk_half`` cycles after its handshake (ID and CONFIG
+after 1 cycle, port N's registers after 2N + 2), a write response at most 24
+cycles after its handshake. Writes to ID and CONFIG answer OKAY and change
+nothing. An SLVERR read returns 0. Unmapped addresses answer SLVERR (2), mapped ones OKAY
 (0). ``s_axi_wstrb`` is ignored: every write is a whole word. AxPROT is not
 used and has no port.
 
@@ -779,7 +799,7 @@ used and has no port.
    * - 0x004
      - CONFIG
      - RO
-     - see text
+     - 0x2070103A
      - [7:0] ``TRACKER_ENTRIES``, [15:8] request pool, [23:16] data pool,
        [31:24] CXL.io pool
    * - base + 0x00
