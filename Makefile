@@ -1,0 +1,38 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/flow.mk
+include flow/cta_port/cta_port.mk
+include flow/cta_top/cta_top.mk
+-include tools/sim.mk
+-include model/model.mk
+
+LEVELS = cta_port cta_top
+SIGNOFF_OUT = build/signoff-runs
+
+.PHONY: help test function layout early
+
+help:
+	@echo "make test       the checks that CI runs (function, layout through placement, early sign-off)"
+	@echo "make function   sign-off lock, design and bench at both levels"
+	@echo "make layout     both levels through placement, with their floorplan checks"
+	@echo "make early      early sign-off of each level's placed DEF"
+	@echo "make model      the Murphi models (outside CI)"
+
+test: function layout early
+
+# FUNCTION
+# Each partial sign-off run gets its own folder, because a run empties the folder it writes.
+function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
+	done
+
+# LAYOUT
+layout: cta_port-ci cta_top-ci
+
+# EARLY SIGN-OFF
+early: build/cta_port/placed.def build/cta_top/placed.def
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early build/$$level/placed.def || exit 1; \
+	done

@@ -1,0 +1,70 @@
+include = "signoff/cta_port.limits.toml"
+design = "designs/cta_port.json"
+
+[files]
+synth = "build/cta_port/synth/cta_port.v"
+def = "build/cta_port/final/cta_port.def"
+gds = "build/cta_port/final/cta_port.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cta_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cta_port.shift.sdc"]
+
+# PORT BUDGETS
+# The partition's budgets are derived from the top's in constraints/cta_port.func.sdc: the top's
+# budget plus the wire and buffer between the top's pin or register and this edge.
+[[timing.port]]
+name = "phy_*"
+modes = ["func"]
+input_ns = [0.030, 0.290]
+against = "pin"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "crd_*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "qf_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_rx_n"
+modes = ["func"]
+input_ns = [0.0, 0.290]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

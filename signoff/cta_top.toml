@@ -1,0 +1,29 @@
+include = "signoff/cta_top.limits.toml"
+design = "designs/cta_top.json"
+
+[files]
+synth = "build/cta_top/synth/cta_top.v"
+def = "build/cta_top/final/cta_top.def"
+gds = "build/cta_top/final/cta_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cta_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cta_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "cta_port"
+lef = "build/cta_port/views/cta_port.lef"
+gds = "build/cta_port/final/cta_port.gds"
+lib = { slow = "build/cta_port/views/cta_port_ss.lib", typical = "build/cta_port/views/cta_port_tt.lib", fast = "build/cta_port/views/cta_port_ff.lib" }
