@@ -111,11 +111,12 @@ While the port reset is asserted (and for as long as ``cfg_enable`` is 0):
 - If a data or CXL.io message was cut, an abort slot closes it (see Messages).
 
 When the port reset ends and ``cfg_enable`` is 1, the aligner hunts for the
-flit boundary, the expected sequence number is 0, and one initial credit
-advertisement (``crd_init``) is sent in the first core cycle after the
-release, with each pool less the slots of that channel still in the block.
-The link partner restarts its sequence numbers at 0 when it sees
-``crd_init``.
+flit boundary, the expected sequence number is 0 in replay wait, and one
+initial credit advertisement (``crd_init``) is sent in the first core cycle
+after the release, with each pool less the slots of that channel still in the
+block, and with the next epoch on ``crd_epoch``. The link partner restarts
+its sequence numbers at 0 in that epoch when it takes ``crd_init`` (see
+Epochs).
 
 The flops in the divided domains that drive a top port's valid or ready
 (``fab_pN_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
@@ -219,6 +220,12 @@ which count from the ``clk_rxN`` pin edge.
      - south, under port N
      - sequence number of the next flit expected; every earlier flit has
        been accepted
+   * - ``crd_pN_epoch``
+     - out
+     - 2
+     - ``clk_core``
+     - south, under port N
+     - the port's epoch; with ``crd_init``, the epoch the partner takes
    * - ``fab_pN_valid``
      - out
      - 1
@@ -346,7 +353,8 @@ Partition ports (``cta_port``)
      - south
      - top ``phy_pN_valid``, ``phy_pN_data``
    * - ``crd_valid``, ``crd_init``, ``crd_req``, ``crd_rsp``, ``crd_data``,
-       ``crd_io``, ``crd_retry``, ``crd_retry_seq``, ``crd_ack_seq``
+       ``crd_io``, ``crd_retry``, ``crd_retry_seq``, ``crd_ack_seq``,
+       ``crd_epoch``
      - out
      - as at the top
      - ``clk_core``
@@ -487,8 +495,8 @@ beat in steps of four bytes. A 256-byte flit always starts at byte 0 of a beat.
      - sequence
      - sequence number of a protocol flit, modulo 256
    * - 15:14
-     - reserved
-     - 0
+     - epoch
+     - the link partner's epoch: the value of the last ``crd_epoch`` it took
 
 A null or reserved-type flit that passes its CRC carries no slots, takes no
 sequence number and is dropped silently.
@@ -622,8 +630,13 @@ not change outside a port reset or while the port is enabled.
 Acceptance and retry
 ~~~~~~~~~~~~~~~~~~~~
 
-The port keeps an expected sequence number E (0 after a port reset). A locked
-protocol flit that passes its CRC is handled by ``d = (sequence − E) mod 256``:
+The port keeps an expected sequence number E and an epoch. After a port reset
+E is 0 and the port is in replay wait, so that flits lost while the aligner
+hunted are requested again by the replay-wait timer once it locks. A locked
+protocol flit that passes its CRC but carries another epoch than the port's
+is dropped and counted as a discard, with no retry request. A locked
+protocol flit of the port's epoch that passes its CRC is handled by
+``d = (sequence − E) mod 256``:
 
 .. list-table::
    :header-rows: 1
@@ -645,11 +658,29 @@ protocol flit that passes its CRC is handled by ``d = (sequence − E) mod 256``
      - drop, count discard
 
 In replay wait, a further retry request from E is sent every 512 core cycles
-until a flit is accepted. Because flits are taken only by sequence number, a
+until a flit is accepted; while the aligner hunts, the timer runs and its
+requests are held back. Because flits are taken only by sequence number, a
 second replay caused by a repeated request is discarded as duplicates, and no
 flit is delivered twice or ahead of an earlier one. A request is one cycle of
 ``crd_retry`` with ``crd_retry_seq`` = E. ``crd_ack_seq`` is E at all times.
-The link partner's retry buffer must hold fewer than 128 flits.
+The link partner's retry buffer must hold fewer than 128 flits. It replays
+from the later of the requested sequence number and its oldest kept flit.
+Retry requests may be lost on the way to the partner; credit updates,
+acknowledgements and ``crd_init`` must not be.
+
+Epochs
+~~~~~~
+
+The epoch keeps flits that the link partner sent before it saw a port reset
+from being taken after it. The port's epoch is 0 after ``rst_n`` and steps by
+one, modulo 4, with every ``crd_init``, which carries the new value on
+``crd_epoch``. When the partner takes ``crd_init`` it replaces its credit
+counts, discards its retry buffer, numbers its next protocol flit 0 and
+stamps its flits with the new epoch. Null flits carry no epoch that is
+checked. A flit of an old epoch can therefore be taken only if four initial
+advertisements are sent within one round trip of the link (``crd_init`` to
+the partner and a flit back), which the integration must not allow: a port
+reset must last longer than that round trip.
 
 The verdict of a flit's CRC is known 3 core cycles after its last beat is
 written into the flit buffer. The flit buffer holds one flit plus the verdict
