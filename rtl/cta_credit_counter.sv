@@ -20,7 +20,8 @@ module cta_credit_counter #(
   output logic [7:0]  crd_io,
   output logic        crd_retry,
   output logic [7:0]  crd_retry_seq,
-  output logic [7:0]  crd_ack_seq
+  output logic [7:0]  crd_ack_seq,
+  output logic [1:0]  crd_epoch
 );
 
   localparam logic [7:0] POOL [4] = '{8'd16, 8'(TRACKER_ENTRIES), 8'd112, 8'd32};
@@ -134,6 +135,7 @@ module cta_credit_counter #(
       crd_retry <= 1'b0;
       crd_retry_seq <= '0;
       crd_ack_seq <= '0;
+      crd_epoch <= '0;
     end else begin
       port_active <= port_rst_n;
       crd_valid <= advertise || (port_rst_n && returned_any);
@@ -147,6 +149,9 @@ module cta_credit_counter #(
         crd_retry_seq <= expected_seq;
       end
       crd_ack_seq <= expected_seq;
+      if (advertise) begin
+        crd_epoch <= crd_epoch + 2'd1;
+      end
     end
   end
 

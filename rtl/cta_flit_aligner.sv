@@ -6,6 +6,7 @@ module cta_flit_aligner (
   input  logic         test_enable,
   input  logic         rd_valid,
   input  logic [127:0] rd_data,
+  input  logic [1:0]   epoch,
   output logic         flit_valid,
   output logic [127:0] flit_data,
   output logic         flit_first,
@@ -64,13 +65,16 @@ module cta_flit_aligner (
   // FLIT HEADERS
   logic [1:0]  type_assembling;
   logic [7:0]  sequence_assembling;
+  logic [1:0]  header_epoch_assembling;
   logic        epoch_assembling;
   logic [1:0]  type_pending;
   logic [7:0]  sequence_pending;
+  logic [1:0]  header_epoch_pending;
   logic        epoch_pending;
   logic [7:0]  sequence_difference;
   logic        sequence_equal;
   logic        sequence_ahead;
+  logic        epoch_equal;
 
   // LINK STATE
   logic                           locked;
@@ -164,6 +168,7 @@ module cta_flit_aligner (
     if (emit && chunk == 4'd0) begin
       type_assembling <= chunk_data[1:0];
       sequence_assembling <= chunk_data[13:6];
+      header_epoch_assembling <= chunk_data[15:14];
       epoch_assembling <= phase_epoch;
     end
   end
@@ -172,6 +177,7 @@ module cta_flit_aligner (
     if (emit && last_chunk) begin
       type_pending <= type_assembling;
       sequence_pending <= sequence_assembling;
+      header_epoch_pending <= header_epoch_assembling;
       epoch_pending <= epoch_assembling;
     end
   end
@@ -183,6 +189,12 @@ module cta_flit_aligner (
   always_ff @(posedge clk) begin
     sequence_equal <= (sequence_difference == 8'd0);
     sequence_ahead <= ~sequence_difference[7] & (sequence_difference != 8'd0);
+  end
+
+  // The port epoch steps in the first cycle after the port reset ends, well before the first
+  // verdict, so this comparison never holds the epoch of the previous reset.
+  always_ff @(posedge clk) begin
+    epoch_equal <= (header_epoch_pending == epoch);
   end
 
   // FLIT BUFFER
@@ -300,6 +312,9 @@ module cta_flit_aligner (
         slip = (failure_count == 2'd3);
       end else if (type_pending != 2'd0) begin
         // null and reserved flits are dropped silently
+      end else if (!epoch_equal) begin
+        // sent before the partner took the last crd_init
+        count_discard = 1'b1;
       end else if (sequence_equal) begin
         accept = 1'b1;
         drop = 1'b0;
@@ -332,9 +347,11 @@ module cta_flit_aligner (
     end
   end
 
+  // The port starts in replay wait, so that flits lost while hunting after a port reset are
+  // requested again by the timer.
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
-      replay_wait <= 1'b0;
+      replay_wait <= 1'b1;
       expected_seq <= '0;
     end else if (accept) begin
       replay_wait <= 1'b0;
@@ -344,7 +361,8 @@ module cta_flit_aligner (
     end
   end
 
-  // A request is repeated every 512 cycles of replay wait, but not while hunting.
+  // A request is repeated every 512 cycles of replay wait. The timer also runs while hunting, but
+  // its requests are held back until lock.
   always_ff @(posedge clk) begin
     if (!port_rst_n || !replay_wait || retry) begin
       retry_timer <= '0;

@@ -15,6 +15,7 @@ module cta_port #(
   output logic         crd_retry,
   output logic [7:0]   crd_retry_seq,
   output logic [7:0]   crd_ack_seq,
+  output logic [1:0]   crd_epoch,
   input  logic         test_mode,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
@@ -172,6 +173,7 @@ module cta_port #(
     .test_enable   (scan_en),
     .rd_valid      (fifo_valid),
     .rd_data       (fifo_data),
+    .epoch         (crd_epoch),
     .flit_valid    (flit_valid),
     .flit_data     (flit_data),
     .flit_first    (flit_first),
@@ -252,7 +254,8 @@ module cta_port #(
     .crd_io            (crd_io),
     .crd_retry         (crd_retry),
     .crd_retry_seq     (crd_retry_seq),
-    .crd_ack_seq       (crd_ack_seq)
+    .crd_ack_seq       (crd_ack_seq),
+    .crd_epoch         (crd_epoch)
   );
 
   // PORT OUTPUT
