@@ -3,7 +3,7 @@
 set pin_edges {
   south {
     rst_rx_n phy_valid phy_data clk_rx
-    crd_valid crd_init crd_req crd_rsp crd_data crd_io crd_retry crd_retry_seq crd_ack_seq
+    crd_valid crd_init crd_req crd_rsp crd_data crd_io crd_retry crd_retry_seq crd_ack_seq crd_epoch
     test_mode scan_en scan_in scan_out
   }
   north {
