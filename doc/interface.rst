@@ -780,7 +780,7 @@ registered, so they rise at the earliest one cycle after the valid inputs.
 Reads and writes are independent, one of each at a time, and a read that
 meets a write to the same register in one cycle returns the old value. A read
 returns at most 24 ``clk_half`` cycles after its handshake (ID and CONFIG
-after 1 cycle, port N's registers after 2N + 2), a write response at most 24
+after 1 cycle, port N's registers after 2N + 3), a write response at most 24
 cycles after its handshake. Writes to ID and CONFIG answer OKAY and change
 nothing. An SLVERR read returns 0. Unmapped addresses answer SLVERR (2), mapped ones OKAY
 (0). ``s_axi_wstrb`` is ignored: every write is a whole word. AxPROT is not

@@ -157,12 +157,12 @@ module cta_credit_counter #(
 
   // ASSERTIONS
   for (genvar channel = 0; channel < 4; channel++) begin : g_check
-    pool_exceeded : assert property (@(posedge clk) disable iff (!rst_n)
+    pool_exceeded : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       available[channel] <= POOL[channel])
       else $error("credit counter: more credits returned than used on channel %0d", channel);
   end
 
-  return_in_time : assert property (@(posedge clk) disable iff (!rst_n)
+  return_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     returned_any && port_rst_n |=> crd_valid)
     else $error("credit counter: return of a taken word not sent");
 

@@ -451,8 +451,8 @@ module cta_flit_aligner (
     end
   end
 
-  buffer_within_depth : assert property (@(posedge clk) disable iff (!port_rst_n) occupancy <= 5'(BUFFER_DEPTH));
-  no_write_when_full : assert property (@(posedge clk) disable iff (!port_rst_n) !(emit && occupancy == 5'(BUFFER_DEPTH)));
-  no_verdict_while_reading : assert property (@(posedge clk) disable iff (!port_rst_n) !((accept_q || drop_q) && reading));
+  buffer_within_depth : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) occupancy <= 5'(BUFFER_DEPTH));
+  no_write_when_full : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !(emit && occupancy == 5'(BUFFER_DEPTH)));
+  no_verdict_while_reading : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1) !((accept_q || drop_q) && reading));
 
 endmodule

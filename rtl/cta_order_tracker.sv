@@ -365,19 +365,19 @@ module cta_order_tracker #(
   assign out_desc = {out_fields, out_valid};
 
   // ASSERTIONS
-  hold_queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  hold_queue_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(enqueue && !release_head && hold_full))
     else $error("order tracker: hold queue overflow");
 
-  allocation_without_entry : assert property (@(posedge clk) disable iff (!rst_n)
+  allocation_without_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_allocate |-> candidate_valid)
     else $error("order tracker: response with no free entry");
 
-  allocation_after_free : assert property (@(posedge clk) disable iff (!rst_n)
+  allocation_after_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (allocate & (free | $past(free) | $past(free, 2))) == '0)
     else $error("order tracker: entry allocated within two cycles of its free");
 
-  free_of_idle_entry : assert property (@(posedge clk) disable iff (!rst_n)
+  free_of_idle_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (free & ~entry_valid) == '0)
     else $error("order tracker: free of an entry that is not allocated");
 

@@ -297,7 +297,7 @@ module cta_port #(
   end
 
   // ASSERTIONS
-  merged_status_event : assert property (@(posedge clk_core) disable iff (!block_rst_n)
+  merged_status_event : assert property (@(posedge clk_core) disable iff (block_rst_n !== 1'b1)
     !half_end |=> (events & events_pending) == '0)
     else $error("port: two status events of one kind in one half period");
 

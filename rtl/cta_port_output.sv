@@ -171,7 +171,7 @@ module cta_port_output (
   end
 
   // ASSERTIONS
-  buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(slot_valid && filled[BUFFER_DEPTH-1] && pop == 2'd0))
     else $error("port output: slot buffer overflow");
 

@@ -196,7 +196,7 @@ module cta_slot_decoder (
     end
   end
 
-  no_slot_lost_to_abort : assert property (@(posedge clk) disable iff (!rst_n) !((data_abort || io_abort) && emit_class[2]));
-  no_slot_lost_to_held : assert property (@(posedge clk) disable iff (!rst_n) !(held_valid && beat_slot));
+  no_slot_lost_to_abort : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((data_abort || io_abort) && emit_class[2]));
+  no_slot_lost_to_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held_valid && beat_slot));
 
 endmodule
