@@ -14,6 +14,16 @@ sdc = ["constraints/cta_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/cta_port.shift.sdc"]
 
+
+# The top's bench runs the partition where it stands, so the top's SRAMs need their models here.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # PORT BUDGETS
 # The partition's budgets are derived from the top's in constraints/cta_port.func.sdc: the top's
 # budget plus the wire and buffer between the top's pin or register and this edge.
