@@ -209,8 +209,16 @@ must keep to these rules.
 - The partner's retry buffer must hold fewer than 128 flits. A flit up to
   128 behind the expected number is then known to be a duplicate.
 - After a port reset the expected sequence number is 0, and ``crd_pN_ack_seq``
-  reads 0 with the initial advertisement. The partner must restart that
-  port's sequence numbers at 0.
+  reads 0 with the initial advertisement. When the partner takes
+  ``crd_pN_init`` it discards its retry buffer, numbers its next protocol flit
+  0 and stamps its flits with the epoch on ``crd_pN_epoch`` (flit header bits
+  15:14).
+- A port reset must last longer than one round trip of the link, from
+  ``crd_pN_init`` at the packer to a flit of the partner at the PHY. Four
+  advertisements inside one round trip would let a flit of an old epoch be
+  taken.
+- Retry requests may be lost on the way to the partner. Credit updates,
+  acknowledgements and ``crd_pN_init`` must not be.
 - During a port reset no credit update and no retry request leave.
 
 Fabric interface

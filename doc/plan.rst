@@ -40,9 +40,9 @@ them.
      - 33,000 of its own, plus 8 partitions and 24 SRAMs
 
 The partition is instantiated with no parameter override. Its sizing
-parameter ``TRACKER_ENTRIES`` is 48 as planned and may lie between 8 and 64.
-It is set once, from the first synthesis, to bring the partition nearest
-32,000 cells, and is then left alone. Fewer entries throttle only response
+parameter ``TRACKER_ENTRIES`` was planned at 48 and may lie between 8 and 64.
+The first synthesis gave 29,936 cells at 48 and 32,107 at 58, so it is set to
+58, the value nearest 32,000 cells, and is left alone from now on. Fewer entries throttle only response
 traffic, because the response credit pool equals ``TRACKER_ENTRIES``.
 
 There is one module per file. SRAMs, clock gates, clock muxes and
@@ -256,7 +256,18 @@ core cycles until a flit is accepted. A second error during a replay therefore
 cannot hang the port. A flit whose sequence number lies 1 to 128 behind the
 expected one is a duplicate and is dropped. This needs the link partner's
 retry buffer to hold fewer than 128 flits. Null flits are
-dropped silently and take no sequence number. Failed, discarded and
+dropped silently and take no sequence number.
+
+The message model found two holes after a port reset, and the specification
+closes both. Flits that the partner sent while the aligner hunted were lost
+and never requested again, so the port now leaves a reset in replay wait with
+E = 0, and the replay-wait timer asks for sequence 0 once the aligner locks.
+A flit that the partner sent before it saw the reset could carry the new E
+and be taken, which broke the credit balance, so every protocol flit now
+carries a 2-bit epoch that steps with each ``crd_init``, and a flit of another
+epoch is dropped as a discard without a retry. Four advertisements within one
+round trip of the link would let an old flit through again, so a port reset
+must last longer than that round trip (see the integration notes). Failed, discarded and
 duplicate flits take no queue space, and no flit is delivered twice or ahead
 of an earlier one.
 
@@ -366,7 +377,7 @@ slots in the block at any time are bounded by the pools:
     16 + ``TRACKER_ENTRIES`` + 112 + 32 ≤ 16 + 64 + 112 + 32 = 224 slots,
     which fill at most 224 of the 256 words.
 
-At the planned 48 entries the pools come to 208 slots. The 32 or more spare
+At 58 entries the pools come to 218 slots. The 32 or more spare
 words hold abort slots, which take no credit. At two abort slots per port
 reset they cover 16 port resets during one fabric stall. A word that reaches a
 full queue is dropped and counted in OVERFLOWS, which a link partner that
