@@ -1,0 +1,119 @@
+set_units -time ps -capacitance fF
+
+# CORE CLOCK
+create_clock -name clk_core -period 640 [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# DIVIDED CLOCKS
+# Each is defined on the output of its test mux, the first gate after the divider register. Both divide
+# the core clock from its rising edge, so clk_half and clk_qtr rise together on a clk_core rising edge.
+create_generated_clock -name clk_half -source [get_ports clk_core] -divide_by 2 \
+  [get_pins u_clock_gen.u_half_clock_mux.u_clock_gate_or/Y]
+set_clock_uncertainty -setup 40 [get_clocks clk_half]
+set_clock_uncertainty -hold 8 [get_clocks clk_half]
+
+create_generated_clock -name clk_qtr -source [get_ports clk_core] -divide_by 4 \
+  [get_pins u_clock_gen.u_qtr_clock_mux.u_clock_gate_or/Y]
+set_clock_uncertainty -setup 75 [get_clocks clk_qtr]
+set_clock_uncertainty -hold 8 [get_clocks clk_qtr]
+
+# PHY CLOCKS
+# 1.5625 GHz plus 100 ppm, the fastest a PHY may run.
+for {set port 0} {$port < 8} {incr port} {
+  create_clock -name clk_rx$port -period 639.936 [get_ports clk_rx$port]
+  set_clock_uncertainty -setup 20 [get_clocks clk_rx$port]
+  set_clock_uncertainty -hold 8 [get_clocks clk_rx$port]
+}
+
+# MODE
+# In functional mode every clock mux passes its functional clock, and the scan flops load their data
+# inputs. Shift is timed in its own mode.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so their own delays get twice the usual margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PHY RECEIVE
+# The PHY launches data and clock together, so these budgets count from the clk_rxN pin edge.
+for {set port 0} {$port < 8} {incr port} {
+  set_input_delay -clock clk_rx$port -max 256 [get_ports phy_p${port}_*]
+  set_input_delay -clock clk_rx$port -min 40 [get_ports phy_p${port}_*]
+}
+
+# CREDIT UPDATES
+set core_outside [at_mean_arrival clk_core]
+set_output_delay {*}$core_outside -max 256 [get_ports crd_p*]
+set_output_delay {*}$core_outside -min 0 [get_ports crd_p*]
+
+# FABRIC
+set qtr_outside [at_mean_arrival clk_qtr]
+set_input_delay {*}$qtr_outside -max 1150 [get_ports fab_p*_ready]
+set_input_delay {*}$qtr_outside -min 0 [get_ports fab_p*_ready]
+set_output_delay {*}$qtr_outside -max 1150 [get_ports {fab_p*_valid fab_p*_data* fab_p*_desc*}]
+set_output_delay {*}$qtr_outside -min 0 [get_ports {fab_p*_valid fab_p*_data* fab_p*_desc*}]
+
+# PASS-THROUGH BUS
+set_input_delay {*}$qtr_outside -max 1400 [get_ports pt_in*]
+set_input_delay {*}$qtr_outside -min 0 [get_ports pt_in*]
+set_output_delay {*}$qtr_outside -max 1280 [get_ports pt_out*]
+set_output_delay {*}$qtr_outside -min 0 [get_ports pt_out*]
+
+# REGISTERS
+set half_outside [at_mean_arrival clk_half]
+set axi_inputs [get_ports s_axi_* -filter "direction == input"]
+set axi_outputs [get_ports s_axi_* -filter "direction == output"]
+set_input_delay {*}$half_outside -max 640 $axi_inputs
+set_input_delay {*}$half_outside -min 0 $axi_inputs
+set_output_delay {*}$half_outside -max 640 $axi_outputs
+set_output_delay {*}$half_outside -min 0 $axi_outputs
+
+# DIVIDER PHASE AND TEST
+set_output_delay {*}$core_outside -max 256 [get_ports {phase_half phase_qtr scan_out*}]
+set_output_delay {*}$core_outside -min 0 [get_ports {phase_half phase_qtr scan_out*}]
+set_input_delay {*}$core_outside -max 256 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en scan_in*}]
+
+# RESETS
+set_input_delay {*}$core_outside -max 256 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+for {set port 0} {$port < 8} {incr port} {
+  set rx_outside [at_mean_arrival clk_rx$port]
+  set_input_delay {*}$rx_outside -max 256 [get_ports rst_rx${port}_n]
+  set_input_delay {*}$rx_outside -min 0 [get_ports rst_rx${port}_n]
+}
+
+# The resets assert asynchronously and are released through a synchronizer in every domain they reach,
+# so only their wire is bounded, and their release is not held to a hold check.
+set_max_delay -ignore_clock_latency 640 -from [get_ports {rst_n rst_rx*_n}]
+set_false_path -hold -from [get_ports {rst_n rst_rx*_n}]
+
+# PHY CROSSINGS
+# The port reset from cta_clock_gen is released on clk_core and enters each partition's clk_rx reset
+# synchronizer, which retimes it. Its wire is bounded to a core cycle, and its release is not held to
+# a hold check against the asynchronous PHY clocks.
+set_max_delay -ignore_clock_latency 640 -from [get_clocks clk_core] -to [get_clocks clk_rx*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx*]
+
+# The FIFO pointers between clk_rxN and clk_core are Gray coded and pass two-flop synchronizers. Their
+# delay is bounded to half a cycle, so that no two pointer bits land a whole cycle apart, and hold is not
+# checked across the asynchronous boundary. These paths exist only where the partitions are timed flat.
+if {[get_property [get_cells u_port0] is_hierarchical]} {
+  for {set port 0} {$port < 8} {incr port} {
+    set_max_delay -ignore_clock_latency 320 -from [get_clocks clk_rx$port] -to [get_clocks clk_core]
+    set_max_delay -ignore_clock_latency 320 -from [get_clocks clk_core] -to [get_clocks clk_rx$port]
+    set_false_path -hold -from [get_clocks clk_rx$port] -to [get_clocks clk_core]
+  }
+}

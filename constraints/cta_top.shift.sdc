@@ -1,0 +1,42 @@
+set_units -time ps -capacitance fF
+
+# SHIFT CLOCK
+# Every flop shifts on clk_core, through the test muxes of the divided clocks and of each partition's
+# PHY clock.
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+set_clock_uncertainty -setup 20 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# MODE
+# In scan shift every test mux passes clk_core. scan_en is left free, so that shift and capture paths
+# are both timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM macros have a typical view only, so their own delays get twice the usual margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+
+# PORTS
+# 40% of the shift cycle in and out. The PHY clocks reach nothing in this mode, but as inputs they
+# still get a budget.
+set_input_delay {*}$core_outside -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$core_outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core_outside -max 2000 [all_outputs]
+set_output_delay {*}$core_outside -min 0 [all_outputs]
+
+# RESETS
+# The resets assert asynchronously and are released through a synchronizer in every domain they reach,
+# so only their wire is bounded, and their release is not held to a hold check.
+set_max_delay -ignore_clock_latency 640 -from [get_ports {rst_n rst_rx*_n}]
+set_false_path -hold -from [get_ports {rst_n rst_rx*_n}]
