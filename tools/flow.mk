@@ -44,7 +44,7 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 $(1)_SETTINGS = $$(shell $$($(1)_FLOW) $$(addprefix print-,$$(FLOW_SETTINGS)) | sed -n "s/^\([A-Z_0-9]*\): \(.*\)/\1='\2'/p")
 
 $(1)_THREADS = $$(shell $$($(1)_FLOW) print-NUM_CORES | sed -n 's/^NUM_CORES: //p')
-$(1)_LAYPNR = env $$($(1)_SETTINGS) RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) \
+$(1)_LAYOUT = env $$($(1)_SETTINGS) RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) \
   $$(LAYPNR) -no_init -threads $$($(1)_THREADS) -exit
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global_place $(1)-detail_place $(1)-place
@@ -80,7 +80,7 @@ $$($(1)_NETLIST): $$($(1)_STAMPS)/synth.sha256
 # FLOORPLAN
 # Reading the netlist into a database is the first step of the floorplan stage.
 $$($(1)_STAMPS)/floorplan.sha256: $$($(1)_NETLIST) FORCE
-	@$$(call write_stamp,$$@,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_HOOKS),"$$$$($$(LAYPNR) --version)")
+	@$$(call write_stamp,$$@,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_HOOKS) $$($(1)_VIEWS),"$$$$($$(LAYPNR) --version)")
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha256
 	mkdir -p $$($(1)_RESULTS)
@@ -113,20 +113,20 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.sha256
 $$($(1)_BUILD)/placed.def: $$($(1)_RESULTS)/3_place.odb
 	mkdir -p $$($(1)_BUILD)/logs
 	@echo "write_def.tcl > $$@"
-	@DEF_OUTPUT=$$(abspath $$@) $$($(1)_LAYPNR) flow/scripts/write_def.tcl > $$($(1)_BUILD)/logs/write_def.log 2>&1 \
+	@DEF_OUTPUT=$$(abspath $$@) $$($(1)_LAYOUT) flow/scripts/write_def.tcl > $$($(1)_BUILD)/logs/write_def.log 2>&1 \
 	  || { tail -20 $$($(1)_BUILD)/logs/write_def.log; exit 1; }
 
 $(1)-report: $$($(1)_RESULTS)/3_place.odb
 	mkdir -p $$($(1)_BUILD)/logs
 	@echo "report_placed.tcl > $$($(1)_BUILD)/reports/placed"
 	@REPORT_SDC=$$($(1)_SDC) REPORT_OUTPUT=$$($(1)_BUILD)/reports/placed \
-	  $$($(1)_LAYPNR) flow/scripts/report_placed.tcl > $$($(1)_BUILD)/logs/report_placed.log 2>&1 \
+	  $$($(1)_LAYOUT) flow/scripts/report_placed.tcl > $$($(1)_BUILD)/logs/report_placed.log 2>&1 \
 	  || { tail -20 $$($(1)_BUILD)/logs/report_placed.log; exit 1; }
 	cat $$($(1)_BUILD)/reports/placed/summary.rpt
 
 $(1)-check: $$($(1)_CHECK_DB)
 	@echo "check_floorplan.tcl $$<"
-	@CHECK_DB=$$< CHECK_SDC=$$($(1)_SDC) $$($(1)_LAYPNR) flow/scripts/check_floorplan.tcl
+	@CHECK_DB=$$< CHECK_SDC=$$($(1)_SDC) $$($(1)_LAYOUT) flow/scripts/check_floorplan.tcl
 
 # Each corner's view is written in a session of its own from the SDC without its driving cells,
 # because a view written with several corners loaded takes the slow clock-to-output everywhere.
@@ -136,7 +136,7 @@ $(1)-abstract: $$($(1)_RESULTS)/3_place.odb
 	@for corner in SS TT FF; do \
 	  echo "write_abstract.tcl $$$$corner"; \
 	  ABSTRACT_CORNER=$$$$corner ABSTRACT_SDC=$$($(1)_BUILD)/abstract/$(1).sdc ABSTRACT_OUTPUT=$$($(1)_BUILD)/abstract \
-	    $$($(1)_LAYPNR) flow/scripts/write_abstract.tcl > $$($(1)_BUILD)/logs/abstract_$$$$corner.log 2>&1 \
+	    $$($(1)_LAYOUT) flow/scripts/write_abstract.tcl > $$($(1)_BUILD)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_BUILD)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
 	ls -l $$($(1)_BUILD)/abstract
