@@ -24,6 +24,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "cta_port"
-lef = "build/cta_port/views/cta_port.lef"
+lef = "build/cta_port/abstract/cta_port.lef"
 gds = "build/cta_port/final/cta_port.gds"
-lib = { slow = "build/cta_port/views/cta_port_ss.lib", typical = "build/cta_port/views/cta_port_tt.lib", fast = "build/cta_port/views/cta_port_ff.lib" }
+lib = { slow = "build/cta_port/abstract/cta_port_SS.lib", typical = "build/cta_port/abstract/cta_port_TT.lib", fast = "build/cta_port/abstract/cta_port_FF.lib" }
