@@ -14,7 +14,7 @@ SIGNOFF_OUT = build/signoff-runs
 
 help:
 	@echo "make test       the checks that CI runs (function, layout through placement, early sign-off)"
-	@echo "make function   sign-off lock, design and bench at both levels"
+	@echo "make function   sign-off lock, design, bench and mutants at both levels"
 	@echo "make layout     both levels through placement, with their floorplan checks"
 	@echo "make early      early sign-off of each level's placed DEF"
 	@echo "make model      the Murphi models (outside CI)"
@@ -25,7 +25,7 @@ test: function layout early
 # Each partial sign-off run gets its own folder, because a run empties the folder it writes.
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
 	done
 
 # LAYOUT

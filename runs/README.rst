@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS with 5% OCV
+and the specification's setup uncertainty, on the placed database with ideal
+clocks unless the stage says otherwise. Hold is the worst hold slack at the
+same corner. Overflow and DRC are n/a before global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - p01
+     - ``cta_port``
+     - 2d20c6e
+     - synthesis, sizes 48 to 64
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,936 at 48
+     - `p01 <p01_first_synthesis.rst>`_
+   * - p02
+     - ``cta_port``
+     - 8a01ef3
+     - placement
+     - clk_core +28.5, clk_rx +121.3
+     - 0
+     - +56.2
+     - n/a
+     - n/a
+     - 7,290
+     - `p02 <p02_placed.rst>`_
+   * - p03
+     - ``cta_port``
+     - 35b657d
+     - placement, after the epoch change
+     - clk_core +38.8, clk_rx +99.0
+     - 0
+     - +55.5
+     - n/a
+     - n/a
+     - 7,257
+     - `p02 <p02_placed.rst>`_ (rerun)
+   * - t01
+     - ``cta_top``
+     - 35b657d
+     - placement, against the placed partition's views
+     - clk_core +47.7, clk_half +41.7, clk_qtr +429.2, clk_rx +81.9
+     - 0
+     - +16.7
+     - n/a
+     - n/a
+     - 12,603 of own cells, 134,735 of macros
+     - `t01 <t01_top_placed.rst>`_
+   * - t02
+     - ``cta_top``
+     - 472b7a9, with stand-in partition views
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 239 gcell edges
+     - n/a
+     - as t01
+     - `t02 <t02_top_congestion.rst>`_
