@@ -14,9 +14,15 @@ and the Bravoite-CTA interface. A finding is serious when its case loses or
 corrupts data, hangs a port, or lets a sign-off check pass falsely, and minor
 when it only costs margin or corrects a count.
 
-None of the tests and runs in the last column has run yet. They are the
-planned cover for each finding, and their results will be kept with the run
-records.
+Of the cover in the last column, the twelve bench runs pass in Verilator and
+in the four-state simulator and in the sign-off bench check at both levels,
+the bench assertions (credit return within 12 core cycles among them) hold in
+every run, and both Murphi models pass. The floorplan check and the early
+sign-off run passed on the first placed top (run t01), placed timing at SS is
+within 5% of every period at both levels (runs p02 and t01), and the top's
+congestion map is run t02. Items marked planned wait for the routed levels:
+flat timing across the hierarchy (R5), the netlist listing of asynchronously
+cleared flops (R6, C1) and the top's IR check (C6).
 
 .. list-table::
    :header-rows: 1
