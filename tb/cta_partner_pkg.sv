@@ -56,6 +56,7 @@ package cta_partner_pkg;
     // faults
     int damage_left [int];
     int ignore_retries;
+    bit ignore_credits;             // directed flits go out with or without credits
 
     // statistics
     bit measuring;
@@ -315,7 +316,7 @@ package cta_partner_pkg;
       end
       if (next_new - acked < unacked_limit) begin
         if (directed.size() > 0) begin
-          if (credits_cover(directed[0])) begin
+          if (credits_cover(directed[0]) || ignore_credits) begin
             flit = directed.pop_front();
             damage = flit.damage_count;
             flit = first_transmission(flit, damage);

@@ -19,6 +19,8 @@ module cta_tb;
   localparam logic [1:0] SLVERR = 2'd2;
   localparam int AXI_LATENCY = 24;          // clk_half cycles from handshake to response
   localparam int REGISTER_REACH = 8;        // clk_half cycles for a write to reach a partition
+  localparam int QUEUE_WORDS = 256;
+  localparam int SPARSE_CYCLES = 800;
 
   // Core cycles to crd_init: two synchronizer flops and two more before the port leaves reset,
   // the divided-clock synchronizers and four cycles more after rst_n, the register path after a write.
@@ -32,6 +34,7 @@ module cta_tb;
   real rx_period [PORTS] = '{default: 640.0};
   real rx_phase [PORTS] = '{default: 0.0};
   bit clocks_ready = 1'b0;
+  bit rx_stopped = 1'b0;                    // PHY clocks held low
   logic clk_core = 1'b0;
   logic rst_n = 1'b1;
   logic rst_rx_n [PORTS];
@@ -104,20 +107,26 @@ module cta_tb;
     initial begin
       wait (clocks_ready);
       #(rx_phase[p]);
-      forever #(rx_period[p] / 2.0) clk = ~clk;
-    end
-
-    // The link partner drives each beat half a cycle ahead of the edge that takes it.
-    always @(negedge clk) begin
-      bit valid;
-      bit [127:0] data;
-      if (partners[p] != null) begin
-        partners[p].next_beat(valid, data);
-        phy_valid[p] = valid;
-        phy_data[p] = data;
+      forever begin
+        #(rx_period[p] / 2.0);
+        clk = !clk && !rx_stopped;
       end
     end
+
+    // The link partner drives each beat half a cycle ahead of the edge that takes it, which is
+    // a clk_core edge in test mode.
+    always @(negedge clk) if (test_mode !== 1'b1) drive_phy(p);
+    always @(negedge clk_core) if (test_mode === 1'b1) drive_phy(p);
   end
+
+  function automatic void drive_phy(int p);
+    bit valid;
+    bit [127:0] data;
+    if (partners[p] == null) return;
+    partners[p].next_beat(valid, data);
+    phy_valid[p] = valid;
+    phy_data[p] = data;
+  endfunction
 
   // DESIGN
   cta_top dut (
@@ -356,7 +365,11 @@ module cta_tb;
       check_credit_port(p);
       if (models[p] != null) models[p].credit_tick(core_edge);
     end
-    if (phase_qtr === 1'b1 && !block_in_reset) begin
+    // In test mode clk_qtr is clk_core, so the pass-through bus moves every core cycle.
+    if (test_mode === 1'b1 && !block_in_reset) begin
+      for (int p = 0; p < PORTS; p++) if (fab_valid[p] !== 1'b0) report_error(p, "fabric word presented in test mode");
+      check_pass_through();
+    end else if (phase_qtr === 1'b1 && !block_in_reset) begin
       for (int p = 0; p < PORTS; p++) check_fabric_port(p);
       check_pass_through();
     end
@@ -1076,11 +1089,91 @@ module cta_tb;
     end
   endtask
 
+  task automatic wait_sent(int p);
+    for (int waited = 0; waited < 1000 && (partners[p].directed.size() > 0 || partners[p].outgoing.size() > 0); waited++)
+      wait_core(1);
+  endtask
+
+  // Requests for the hold queue, a snoop to `line` first. Flits carry 4 or 1 requests at 68 bytes,
+  // and 4 or 3 at 256 bytes, so a wide port can't send 1, 2 or 5.
+  function automatic void push_requests(int p, int count, bit [45:0] line);
+    cta_flit flit;
+    bit first;
+    first = 1'b1;
+    while (count > 0) begin
+      if (partners[p].wide) flit = partners[p].template_flit(count % 4 == 0 ? 12 : 10);
+      else flit = partners[p].template_flit(count >= 4 ? 1 : 12);
+      for (int k = 0; k < flit.slot_total(); k++) begin
+        if (flit.slot_channel(k) != CHANNEL_REQUEST) continue;
+        flit.slot[k][0] = first;
+        if (first) flit.slot[k][53:8] = line;
+        first = 1'b0;
+        count--;
+      end
+      partners[p].directed.push_back(flit);
+    end
+  endfunction
+
+  // A snoop held behind a response whose word waits at the stalled fabric port, with `requests`
+  // requests in all, and the response at another word position in each case. Slots other than
+  // requests that arrive behind the snoop reach the fabric first, because the snoop can't leave
+  // the hold queue before the response's word is taken.
+  task automatic hold_snoop(int p, int requests, int case_number);
+    cta_flit flit;
+    cta_epoch epoch;
+    bit [45:0] line;
+    int first;
+    int snoop;
+    line = {6'(p), 28'h3C3C3C3, 6'(case_number), 6'h15};
+    ready_hold[p] = 1'b1;
+    flit = partners[p].template_flit(2);
+    flit.slot[(p + 2 + 2 * case_number) % 4][53:8] = line;
+    partners[p].directed.push_back(flit);
+    wait_sent(p);
+    wait_core(60);
+    if (fab_valid[p] !== 1'b1) report_error(p, "response word not waiting at the fabric port");
+    epoch = models[p].current();
+    first = epoch.slots.size();
+    push_requests(p, requests, line);
+    wait_sent(p);
+    wait_core(30);
+    partners[p].directed.push_back(partners[p].template_flit(3));
+    wait_sent(p);
+    wait_core(60);
+    ready_hold[p] = 1'b0;
+    for (int waited = 0; waited < 1000 && models[p].undelivered() > 0; waited++) wait_core(1);
+    snoop = -1;
+    for (int k = first; k < epoch.slots.size(); k++) begin
+      if (snoop < 0 && epoch.slots[k].snoop) snoop = k;
+      else if (snoop >= 0 && epoch.slots[k].channel != CHANNEL_REQUEST && epoch.slots[k].word >= epoch.slots[snoop].word)
+        report_error(p, $sformatf("%s accepted after a held snoop left in word %0d, the snoop in word %0d",
+                     channel_name(epoch.slots[k].channel), epoch.slots[k].word, epoch.slots[snoop].word));
+    end
+    if (snoop < 0) report_error(p, "held snoop not found");
+    for (int waited = 0; waited < 200 && partners[p].credit[CHANNEL_REQUEST] != partners[p].pool[CHANNEL_REQUEST]; waited++) wait_core(1);
+  endtask
+
   task automatic test_snoop_collide();
     bit wide [PORTS];
-    foreach (wide[p]) wide[p] = (p >= 6);
+    foreach (wide[p]) wide[p] = (p % 4 == 3);
     start_block(wide);
     foreach (partners[p]) partners[p].auto_traffic = 1'b0;
+
+    // Each port fills its hold queue with the head at its own slot. The first case moves the
+    // pointers on from 0 and the second fills all 16 entries.
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      branches++;
+      fork
+        begin
+          if ((port + 12) % 16 != 0) hold_snoop(port, (port + 12) % 16, 0);
+          hold_snoop(port, POOL_REQUEST, 1);
+          branches--;
+        end
+      join_none
+    end
+    while (branches > 0) wait_core(1);
+
     for (int p = 0; p < PORTS; p++) begin
       automatic int port = p;
       branches++;
@@ -1313,12 +1406,95 @@ module cta_tb;
     wait_core(300);
   endtask
 
+  // Link partners that ignore their credits send more full words than the queues hold while the
+  // fabric stalls. The credit counters' pool assertion fails on purpose, so assertions are off
+  // until the next rst_n.
+  task automatic overrun_queues();
+    int flits;
+    int taken_before [PORTS];
+    int delivered [PORTS];
+    logic [31:0] overflows [PORTS];
+    logic [1:0] response;
+    bit waiting;
+    flits = QUEUE_WORDS + 12;
+    drain();
+    $assertoff;
+    foreach (partners[p]) begin
+      ready_hold[p] = 1'b1;
+      taken_before[p] = words_taken[p];
+      partners[p].ignore_credits = 1'b1;
+      for (int i = 0; i < flits; i++) partners[p].directed.push_back(partners[p].template_flit(3));
+    end
+
+    // Counters left away from their reset values for the rst_n that follows
+    for (int p = 0; p < PORTS; p++) begin
+      write_expect(port_register(p, CRC_ERRORS), 32'h0000_0100 + p);
+      write_expect(port_register(p, DISCARDS), 32'h0000_0200 + p);
+      write_expect(port_register(p, RETRIES), 32'h0000_0300 + p);
+    end
+    for (int waited = 0; waited < 3000; waited++) begin
+      waiting = 1'b0;
+      foreach (partners[p]) if (!partners[p].idle()) waiting = 1'b1;
+      if (!waiting) break;
+      wait_core(1);
+    end
+    wait_core(60);
+    for (int p = 0; p < PORTS; p++) begin
+      axi_read(port_register(p, OVERFLOWS), overflows[p], response);
+      $display("port %0d: OVERFLOWS %0d after %0d full words with the fabric stalled", p, overflows[p], flits);
+    end
+
+    // Release: the queue and the fabric output register drain in order
+    foreach (partners[p]) begin
+      partners[p].ignore_credits = 1'b0;
+      ready_hold[p] = 1'b0;
+    end
+    for (int waited = 0; waited < 2000; waited++) begin
+      waiting = 1'b0;
+      foreach (partners[p]) if (fab_valid[p] !== 1'b0 || words_taken[p] - taken_before[p] < QUEUE_WORDS) waiting = 1'b1;
+      if (!waiting) break;
+      wait_core(1);
+    end
+    wait_core(40);
+    foreach (partners[p]) begin
+      delivered[p] = words_taken[p] - taken_before[p];
+      if (delivered[p] != QUEUE_WORDS + 1)
+        report_error(p, $sformatf("%0d words delivered after the overrun, expected the queue's %0d and the one held at the fabric port", delivered[p], QUEUE_WORDS));
+      if (overflows[p] !== 32'(flits - delivered[p]))
+        report_error(p, $sformatf("OVERFLOWS reads %0d, %0d of %0d words were not delivered", overflows[p], flits - delivered[p], flits));
+      if (models[p].undelivered() != MESSAGE_SLOTS * (flits - delivered[p]))
+        report_error(p, $sformatf("%0d slots never delivered, expected the %0d of the dropped words", models[p].undelivered(), MESSAGE_SLOTS * (flits - delivered[p])));
+    end
+  endtask
+
+  // CONTROL and the counters of every port away from their reset values, then rst_n
+  task automatic reset_registers();
+    foreach (partners[p]) begin
+      write_expect(port_register(p, CONTROL), 32'h2);
+      models[p].port_reset();
+      models[p].credit_suspend();
+      partners[p].down();
+    end
+    wait_core(2 * REGISTER_REACH + 4);
+    assert_block_reset(1'b0);
+    wait_core(12);
+    $asserton;
+    release_block_reset();
+    read_configuration();
+    for (int p = 0; p < PORTS; p++) read_expect(port_register(p, CONTROL), 32'h1);
+    wait_links(1200);
+  endtask
+
   task automatic test_block_reset();
     bit wide [PORTS];
     start_block(wide);
     start_traffic();
     wait_core(300);
     for (int position = 0; position < 4; position++) block_reset_at(position);
+    overrun_queues();
+    reset_registers();
+    start_traffic();
+    wait_core(200);
     drain();
     finish_checks(1'b1);
   endtask
@@ -1337,6 +1513,26 @@ module cta_tb;
     foreach (ready_hold[p]) ready_hold[p] = 1'b0;
     foreach (ready_percent[p]) ready_percent[p] = 95 - 11 * p;
     wait_core(run_cycles / 3);
+
+    // Lone flits far apart, so that a missed head word is often the only word in the queue
+    foreach (partners[p]) partners[p].auto_traffic = 1'b0;
+    foreach (ready_percent[p]) ready_percent[p] = 50;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      branches++;
+      fork
+        begin
+          longint stop_edge;
+          stop_edge = core_edge + SPARSE_CYCLES;
+          while (core_edge < stop_edge) begin
+            partners[port].directed.push_back(partners[port].template_flit($urandom_range(15, 1)));
+            wait_core($urandom_range(40, 8));
+          end
+          branches--;
+        end
+      join_none
+    end
+    while (branches > 0) wait_core(1);
     drain();
     finish_checks(1'b1);
   endtask
@@ -1495,12 +1691,59 @@ module cta_tb;
     end
   endtask
 
+  // Test mode under rst_n: every clock mux takes clk_core, including each port's clk_rx mux.
+  // The PHY clocks stop and the partners send empty protocol flits on clk_core, which the
+  // ports must still lock to and acknowledge. No slot reaches the queues.
+  task automatic run_on_core_clock();
+    int formats [$];
+    bit all_idle;
+    formats = partners[0].formats;
+    assert_block_reset(1'b0);
+    rx_stopped = 1'b1;
+    wait_core(4);
+    test_mode = 1'b1;
+    $display("%0.3f ns: test_mode set, PHY clocks stopped", $realtime / 1000.0);
+    wait_core(8);
+    use_formats('{0});
+    release_block_reset();
+    wait_links(200);
+    start_traffic();
+    wait_core(300);
+    foreach (partners[p]) partners[p].auto_traffic = 1'b0;
+    for (int waited = 0; waited < 200; waited++) begin
+      all_idle = 1'b1;
+      foreach (partners[p]) if (!partners[p].idle()) all_idle = 1'b0;
+      if (all_idle) break;
+      wait_core(1);
+    end
+    foreach (partners[p]) begin
+      $display("port %0d: %0d flits acknowledged in test mode", p, partners[p].acked);
+      if (partners[p].acked < 32) report_error(p, $sformatf("only %0d flits acknowledged on clk_core in test mode", partners[p].acked));
+    end
+
+    // Back to the functional clocks under rst_n
+    assert_block_reset(1'b0);
+    wait_core(4);
+    test_mode = 1'b0;
+    rx_stopped = 1'b0;
+    wait_core(8);
+    use_formats(formats);
+    release_block_reset();
+    read_configuration();
+    wait_links(1200);
+  endtask
+
   task automatic test_pass_through();
     bit wide [PORTS];
     start_block(wide);
     wait_core(run_cycles / 2);
     drain(200);
     finish_checks(1'b0);
+    run_on_core_clock();
+    start_traffic();
+    wait_core(200);
+    drain();
+    finish_checks(1'b1);
   endtask
 
   task automatic test_ppm();
