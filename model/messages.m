@@ -95,7 +95,7 @@ var
   fabric_position : position_t;
   fabric_parity   : boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function pool(c : channel_t) : credit_t;
 begin

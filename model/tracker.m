@@ -48,7 +48,7 @@ var
   leave_parity   : boolean;
   downstream     : 0..REQUEST_POOL;
 
--- HELPERS
+-- FUNCTIONS
 
 function freed(f : 0..FREE_VECTORS - 1; e : entry_t) : boolean;
 var v : 0..FREE_VECTORS - 1;
