@@ -44,7 +44,7 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - `p02 <p02_placed.rst>`_
    * - p03
      - ``cta_port``
-     - 35b657d
+     - bd64c46
      - placement, after the epoch change
      - clk_core +38.8, clk_rx +99.0
      - 0
@@ -55,7 +55,7 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - `p02 <p02_placed.rst>`_ (rerun)
    * - t01
      - ``cta_top``
-     - 35b657d
+     - bd64c46
      - placement, against the placed partition's views
      - clk_core +47.7, clk_half +41.7, clk_qtr +429.2, clk_rx +81.9
      - 0
@@ -66,7 +66,7 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - `t01 <t01_top_placed.rst>`_
    * - t02
      - ``cta_top``
-     - 472b7a9, with stand-in partition views
+     - 0ed3b52, with stand-in partition views
      - global route
      - n/a
      - n/a

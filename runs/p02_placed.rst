@@ -46,6 +46,6 @@ tree into the next stage is the cheap fix if routing shows it short.
 Not checked in this run: the clock tree, routing, hold with propagated
 clocks, and the shift mode's timing beyond the early sign-off run.
 
-Rerun after the epoch change (commit 35b657d): the same flow gives clk_core
+Rerun after the epoch change (commit bd64c46): the same flow gives clk_core
 +38.8 ps, clk_rx +99.0 ps, hold +55.5 ps, 35,574 cells, 7,257 um2 and 72.5%
 after repair. The worst path is still the CRC-16 term stage.
