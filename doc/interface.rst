@@ -766,7 +766,9 @@ slot). With ``TRACKER_ENTRIES`` at 58 the pools sum to 218 slots, and to at
 most 16 + 64 + 112 + 32 = 224 over the legal range, so no legal
 sequence from the link partner can overflow the queue. The 32 words left over
 hold the abort slots of 16 port resets during one fabric stall. A word that
-arrives at a full queue is dropped and counted as an overflow.
+arrives at a full queue is dropped and counted as an overflow. The word in the
+fabric output register is outside the queue, so a stalled port holds 257
+words in all.
 
 Registers
 ---------
