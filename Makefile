@@ -4,6 +4,8 @@ SHELL := /bin/bash
 include tools/flow.mk
 include flow/cta_port/cta_port.mk
 include flow/cta_top/cta_top.mk
+include tools/route.mk
+$(eval $(call route_level,cta_port))
 -include tools/sim.mk
 -include model/model.mk
 

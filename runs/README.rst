@@ -53,6 +53,17 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - n/a
      - 7,257
      - `p02 <p02_placed.rst>`_ (rerun)
+   * - p04
+     - ``cta_port``
+     - ced8884 and the route stages
+     - detailed route, extracted
+     - clk_core +42.0, clk_rx −2.5, reset ports −47.3
+     - −2.5 on the clocks, −251.5 on the reset ports
+     - +23.2 (FF +15.4)
+     - none
+     - 0
+     - 7,667
+     - `p04 <p04_routed.rst>`_
    * - t01
      - ``cta_top``
      - bd64c46

@@ -1,0 +1,13 @@
+# PORT BUDGETS AGAINST THE TREE
+# The SDC is read again with the tree in place, so that the port delays follow the registers' mean
+# clock arrival. The flow no longer knows the SDC by then, so its path comes under a name of our own.
+set ::clock_tree_built 1
+read_sdc $::env(CTA_SDC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
