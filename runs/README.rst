@@ -55,7 +55,7 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - `p02 <p02_placed.rst>`_ (rerun)
    * - p04
      - ``cta_port``
-     - ced8884 and the route stages
+     - 5432e59
      - detailed route, extracted
      - clk_core +42.0, clk_rx −2.5, reset ports −47.3
      - −2.5 on the clocks, −251.5 on the reset ports
