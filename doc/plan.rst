@@ -671,6 +671,15 @@ is fixed at RTL freeze.
      - (9,000 + 50,300 + 8 x 8,250) / 208,000
      - about 60%, against 62% planned
 
+The first placement (runs p02 and t01 in ``runs/``) replaced this sizing. A
+partition is 67.392 x 156.6 um: its 5,935 um² of synthesized cells and 909 um²
+of scan flops at 68%. The partition band therefore grows by 34 um, and the die
+is 658.26 x 352.89 um with a core of 656.1 x 350.73 um. The top's own logic
+came to about 56,600 cells, not 33,000, mostly the 576-bit read capture and
+577-bit output registers of each column, and the top's utilization is 65.6%
+against the planned 62%. The outline is fixed from these figures at RTL
+freeze.
+
 - A partition fills the south part of its column. Above it, from west to
   east, sit the header SRAM in orientation MY, the logic channel of about
   29 um, and the two data banks stacked in orientation R0. The SRAM pins are
