@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slacks are at SS with 5% OCV
 and the specification's setup uncertainty, on the placed database with ideal
-clocks unless the stage says otherwise. Hold is the worst hold slack at the
+clocks unless the stage says otherwise. The bench's first mutation check,
+which failed, is recorded in `b01 <b01_first_mutants.rst>`_. Hold is the worst hold slack at the
 same corner. Overflow and DRC are n/a before global and detailed routing.
 
 .. list-table::

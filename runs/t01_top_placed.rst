@@ -44,7 +44,11 @@ with the clock tree's insertion delay.
 
 The floorplan check (``make cta_top-floorplan-check``) passes: macros inside
 the core, on the grid and apart, headers in MY and banks and partitions in
-R0, column pitch, channels of at most 12 um, pin sides, M1 to M7 only. It was
+R0, column pitch, channels of at most 12 um, pin sides, M1 to M7 only. An
+earlier early run failed its exceptions check, because a set_max_delay and a
+set_false_path that named the partitions' reset pins with -through matched no
+path in the flat check; the port reset into each ``clk_rx`` domain is now
+bounded from ``clk_core`` to ``clk_rx*`` instead, and the run passes. It was
 seen to fail (7 misses) on a copy with one header in R0 and ``u_port5`` moved
 by 4.3 um. The early sign-off run of the placed DEF passes lock, taps, sdc,
 constrained and exceptions in both modes.

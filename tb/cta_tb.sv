@@ -692,7 +692,7 @@ module cta_tb;
     end
     if (s_axi_rvalid === 1'b1 && waited >= AXI_LATENCY && rready_delay == 0)
       fail($sformatf("read data from %03h after %0d cycles", address, waited + 1));
-    // Counted as the note counts the credit path, with the handshake edge as the first cycle
+    // The handshake edge counts as the first cycle
     if (exact_latency && s_axi_rvalid === 1'b1 && rready_delay == 0 && read_latency(address) > 0 && waited + 1 != read_latency(address))
       fail($sformatf("read data from %03h after %0d cycles, expected %0d", address, waited + 1, read_latency(address)));
     axi_drive_tick();
@@ -714,7 +714,7 @@ module cta_tb;
     read_busy = 1'b0;
   endtask
 
-  // clk_half cycles from the read handshake to s_axi_rvalid; 0 where the note gives none
+  // clk_half cycles from the read handshake to s_axi_rvalid; 0 where none is specified
   function automatic int read_latency(int address);
     if (address == REGISTER_ID || address == REGISTER_CONFIG) return 1;
     if (address >= 'h100 && address < 'h900 && address[7:0] <= OVERFLOWS && address[1:0] == 0) return 2 * (address / 'h100 - 1) + 3;
