@@ -1,4 +1,4 @@
-include = "signoff/cta_port.limits.toml"
+include = ["signoff/cta_port.limits.toml", "signoff/cta_port.coverage.toml"]
 design = "designs/cta_port.json"
 
 [files]

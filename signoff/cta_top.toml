@@ -1,4 +1,4 @@
-include = "signoff/cta_top.limits.toml"
+include = ["signoff/cta_top.limits.toml", "signoff/cta_top.coverage.toml"]
 design = "designs/cta_top.json"
 
 [files]
