@@ -78,9 +78,10 @@ set rx_outside [at_mean_arrival clk_rx]
 set_input_delay {*}$rx_outside -max 290 [get_ports rst_rx_n]
 set_input_delay {*}$rx_outside -min 0 [get_ports rst_rx_n]
 
-# Both resets assert asynchronously and are released through a synchronizer in each domain, so only
-# their wire is bounded, and their release is not held to a hold check.
-set_max_delay -ignore_clock_latency 640 -from [get_ports {rst_n rst_rx_n}]
+# Both resets assert asynchronously and are released through a synchronizer in each domain, so their
+# release is not held to a hold check. The bound keeps both clock latencies, because the input delay
+# counts from the mean register clock arrival; it then holds budget and wire to one core cycle.
+set_max_delay 640 -from [get_ports {rst_n rst_rx_n}]
 set_false_path -hold -from [get_ports {rst_n rst_rx_n}]
 
 # PHY CROSSINGS

@@ -37,6 +37,7 @@ set_output_delay {*}$core_outside -min 0 [all_outputs]
 
 # RESETS
 # The resets assert asynchronously and are released through a synchronizer in every domain they reach,
-# so only their wire is bounded, and their release is not held to a hold check.
-set_max_delay -ignore_clock_latency 640 -from [get_ports {rst_n rst_rx*_n}]
+# so their release is not held to a hold check. The bound keeps both clock latencies, because the input
+# delay counts from the mean register clock arrival; it then holds budget and wire to one core cycle.
+set_max_delay 640 -from [get_ports {rst_n rst_rx*_n}]
 set_false_path -hold -from [get_ports {rst_n rst_rx*_n}]
