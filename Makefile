@@ -6,7 +6,9 @@ include flow/cta_port/cta_port.mk
 include flow/cta_top/cta_top.mk
 include tools/route.mk
 $(eval $(call route_level,cta_port))
+$(eval $(call route_level,cta_top))
 -include tools/sim.mk
+-include tools/timing.mk
 -include model/model.mk
 
 LEVELS = cta_port cta_top

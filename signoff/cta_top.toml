@@ -6,6 +6,15 @@ synth = "build/cta_top/synth/cta_top.v"
 def = "build/cta_top/final/cta_top.def"
 gds = "build/cta_top/final/cta_top.gds"
 
+# SCAN
+# The RTL has the scan ports, with the chains' outputs tied low. The flops become scan flops after the
+# floorplan and are stitched after global placement, so the layout is compared in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cta_top.func.sdc"]

@@ -3,11 +3,11 @@ TOP_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
 export PLATFORM = asap7
 export DESIGN_NAME = cta_top
 export SDC_FILE = $(DESIGN_DIR)/../../constraints/cta_top.func.sdc
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # PARTITION VIEWS
-# The placed partition's views. The stand-in of the planned outline (build/cta_top/early) serves only
-# where the partition cannot be placed yet.
+# The routed partition's views. The stand-in of the planned outline (build/cta_top/early) serves only
+# where the partition cannot be routed yet.
 PARTITION_VIEWS ?= $(abspath $(TOP_FLOW)/../../build/cta_port/abstract)
 MACRO_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -52,6 +52,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# Chains 0 to 7 run through the partitions. The top's own flops form chains 8 to 15, stitched by
+# location once global placement has spread them.
+export SCAN_PORTS = $(foreach chain,8 9 10 11 12 13 14 15,scan_in[$(chain)]:scan_out[$(chain)])
+export SCAN_CLOCK = clk_core
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

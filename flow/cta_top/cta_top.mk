@@ -4,12 +4,12 @@ cta_top_SDC = constraints/cta_top.func.sdc
 $(eval $(call layout_level,cta_top))
 
 # PARTITION VIEWS
-# The top is laid out against the placed partition's views. The stand-in of the planned outline
+# The top is laid out against the routed partition's views. The stand-in of the planned outline
 # serves only where the partition cannot be placed yet (PARTITION_VIEWS=build/cta_top/early).
 PARTITION_VIEWS ?= build/cta_port/abstract
 cta_top_VIEWS = $(wildcard $(PARTITION_VIEWS)/cta_port*)
 
-build/cta_port/abstract/cta_port.lef: build/cta_port/results/3_place.odb
+build/cta_port/abstract/cta_port.lef: $(cta_port_ABSTRACT_DB)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cta_port-abstract
 
 build/cta_top/synth/cta_top.v: $(PARTITION_VIEWS)/cta_port.lef

@@ -127,6 +127,44 @@ result scan_flops [expr {$scan > 0 && ![llength $unexplained]}] \
   "$scan scan, [dict size $exempt] exempt [lrange $unexplained 0 4]"
 result scan_enable [expr {![llength $unhooked]}] "SE from scan_en [lrange $unhooked 0 4]"
 
+# SCAN CHAINS
+# Each chain is walked back from its scan_out through the scan inputs to its scan_in. Every scan flop
+# lies on exactly one chain, and falling-edge flops come before rising-edge ones.
+set on_chain {}
+set broken {}
+set lengths {}
+foreach pair $::env(SCAN_PORTS) {
+  lassign [split $pair :] scan_in scan_out
+  set source [driver_of [[$block findBTerm $scan_out] getNet]]
+  set members {}
+  while {[lindex $source 0] eq "cell"} {
+    set inst [lindex $source 1]
+    if {[$inst findITerm SI] eq "NULL" || [dict exists $on_chain [$inst getName]]} {
+      lappend broken "$scan_out at [$inst getName]"
+      break
+    }
+    dict set on_chain [$inst getName] 1
+    set members [linsert $members 0 $inst]
+    set source [driver_of [[$inst findITerm SI] getNet]]
+  }
+  if {[lrange $source 0 1] ne [list port $scan_in]} {
+    lappend broken "$scan_out from [lrange $source 0 1]"
+  }
+  set rising 0
+  foreach inst $members {
+    set edge [string index [[$inst getMaster] getName] 3]
+    if {$edge eq "H"} {
+      set rising 1
+    } elseif {$rising} {
+      lappend broken "$scan_out: [$inst getName] falls after a rising flop"
+      break
+    }
+  }
+  lappend lengths [llength $members]
+}
+result scan_chains [expr {![llength $broken] && [dict size $on_chain] == $scan}] \
+  "[llength $lengths] chains of $lengths flops, [dict size $on_chain] of $scan scan flops [lrange $broken 0 3]"
+
 if {$failures} {
   puts "$failures checks failed"
   exit 1

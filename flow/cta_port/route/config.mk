@@ -6,8 +6,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 # repaired in the hook after the tree, once the port budgets follow the tree's arrivals.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export CLOCK_SKEW_LIMIT = 50
-export PRE_CTS_TCL = $(DESIGN_DIR)/route/clock_wires.tcl
-export POST_CTS_TCL = $(DESIGN_DIR)/route/post_cts.tcl
+export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/route/clock_wires.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/route/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTA_SDC = $(abspath $(DESIGN_DIR)/../../constraints/cta_port.func.sdc)
 
@@ -16,10 +16,11 @@ export HOLD_SLACK_MARGIN = 6
 
 # GLOBAL ROUTE
 export MIN_CLK_ROUTING_LAYER = M4
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route/clock_wires.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/route/clock_wires.tcl
 
 # DETAILED ROUTE
 # Hold is repaired once more on the extracted route, because the tree's latencies there differ from
 # the estimate and port hold follows them. The flow drops HOLD_SLACK_MARGIN at this stage.
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/route/post_route.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTE_SETUP_MARGIN = 5

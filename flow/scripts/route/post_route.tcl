@@ -19,10 +19,13 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
 
-# HOLD REPAIR
-# Only hold is repaired here, so that few nets need new wires.
+# REPAIR
+# Hold first, then setup on the paths that the hold buffers lengthened (the PHY inputs, whose hold is
+# held against the whole clk_rx tree), then hold once more. Only a few nets need new wires.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
 

@@ -1,0 +1,36 @@
+# PARTITION PORTS
+# A port that only meets partition pins is wired straight up to its pin over 4 um, so the buffer that
+# port buffering gave it is removed. Left in, these buffers and the repeaters after them fill the strip
+# under the partitions, where the top has only M2 to M5 to cross a column.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set far_net NULL
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isSignal] && [$iterm getNet] ne $net} {
+      set far_net [$iterm getNet]
+    }
+  }
+  if {$far_net eq "NULL" || [llength [$far_net getBTerms]]} continue
+  set partition_only 1
+  foreach iterm [$far_net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $buffer && [[$inst getMaster] getName] ne "cta_port"} {
+      set partition_only 0
+    }
+  }
+  if {$partition_only} {
+    lappend port_buffers [$buffer getName]
+  }
+}
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+utl::info FLW 951 "[llength $port_buffers] port buffers removed on partition ports."
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]
