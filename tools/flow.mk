@@ -16,7 +16,7 @@ endef
 # Settings of the flow that synthesis and the scripts run outside the flow's stages read.
 FLOW_SETTINGS = PLATFORM_DIR DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   SLOW_LIB_FILES WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIE_AREA CORE_AREA
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIE_AREA CORE_AREA RCX_RULES SCAN_PORTS
 
 # LEVEL RULES
 # $(1) is the level. The including makefile sets $(1)_RTL, $(1)_SDC and, for trial sizes only,
@@ -25,8 +25,8 @@ define layout_level
 
 $(1)_BUILD ?= build/$(1)
 $(1)_CONFIG := flow/$(1)/config.mk
-$(1)_HOOKS = $$(filter-out flow/scripts/check_% flow/scripts/report_% flow/scripts/write_%,$$(wildcard flow/scripts/*.tcl)) \
-  $$(wildcard flow/$(1)/*.tcl)
+$(1)_HOOKS = $$(addprefix flow/scripts/,floorplan.tcl pins.tcl registers.tcl scan_swap.tcl scan_stitch.tcl \
+  place.tcl place_repair.tcl) $$(wildcard flow/$(1)/*.tcl)
 $(1)_RESULTS = $$($(1)_BUILD)/results
 $(1)_STAMPS = $$($(1)_BUILD)/stamps
 $(1)_NETLIST = $$($(1)_BUILD)/synth/$(1).v
@@ -130,12 +130,14 @@ $(1)-check: $$($(1)_CHECK_DB)
 
 # Each corner's view is written in a session of its own from the SDC without its driving cells,
 # because a view written with several corners loaded takes the slow clock-to-output everywhere.
-$(1)-abstract: $$($(1)_RESULTS)/3_place.odb
+# The views come from the placed database until the level is routed ($(1)_ABSTRACT_DB).
+$(1)_ABSTRACT_DB ?= $$($(1)_RESULTS)/3_place.odb
+$(1)-abstract: $$($(1)_ABSTRACT_DB)
 	mkdir -p $$($(1)_BUILD)/abstract $$($(1)_BUILD)/logs
 	grep -v '^set_driving_cell' $$($(1)_SDC) > $$($(1)_BUILD)/abstract/$(1).sdc
 	@for corner in SS TT FF; do \
-	  echo "write_abstract.tcl $$$$corner"; \
-	  ABSTRACT_CORNER=$$$$corner ABSTRACT_SDC=$$($(1)_BUILD)/abstract/$(1).sdc ABSTRACT_OUTPUT=$$($(1)_BUILD)/abstract \
+	  echo "write_abstract.tcl $$$$corner $$<"; \
+	  ABSTRACT_DB=$$< ABSTRACT_CORNER=$$$$corner ABSTRACT_SDC=$$($(1)_BUILD)/abstract/$(1).sdc ABSTRACT_OUTPUT=$$($(1)_BUILD)/abstract \
 	    $$($(1)_LAYOUT) flow/scripts/write_abstract.tcl > $$($(1)_BUILD)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $$($(1)_BUILD)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
