@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_rx]
 # Functional mode: the clk_rx test mux passes clk_rx to the FIFO write side.
 set_case_analysis 0 [get_ports test_mode]
 
-# Scan shift is off. Shift and capture are timed in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that the layout repairs hold on the scan enables and scan inputs too. The
+# shift mode times the chains at the shift clock.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -64,8 +64,8 @@ set_output_delay {*}$core_outside -max 256 [get_ports {qw_* sts_*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {qw_* sts_*}]
 
 # TEST
-set_input_delay {*}$core_outside -max 256 [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
+set_input_delay {*}$core_outside -max 256 [get_ports {scan_en scan_in}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$core_outside -max 256 [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
 

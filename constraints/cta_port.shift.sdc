@@ -38,7 +38,8 @@ set_input_delay {*}$core_outside -max 2000 [get_ports clk_rx]
 set_input_delay {*}$core_outside -min 0 [get_ports clk_rx]
 
 # RESETS
-set_input_delay {*}$core_outside -max 2000 [get_ports {rst_n rst_rx_n}]
+# The resets keep the functional budget, within the one core cycle that bounds them below.
+set_input_delay {*}$core_outside -max 256 [get_ports {rst_n rst_rx_n}]
 set_input_delay {*}$core_outside -min 0 [get_ports {rst_n rst_rx_n}]
 
 # Both resets assert asynchronously and are released through a synchronizer in each domain, so their

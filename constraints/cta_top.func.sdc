@@ -27,10 +27,9 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # MODE
-# In functional mode every clock mux passes its functional clock, and the scan flops load their data
-# inputs. Shift is timed in its own mode.
+# In functional mode every clock mux passes its functional clock. scan_en is left free, so that the
+# layout repairs hold on the scan enables and scan inputs too. Shift is timed in its own mode.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -81,10 +80,20 @@ set_output_delay {*}$half_outside -max 640 $axi_outputs
 set_output_delay {*}$half_outside -min 0 $axi_outputs
 
 # DIVIDER PHASE AND TEST
-set_output_delay {*}$core_outside -max 256 [get_ports {phase_half phase_qtr scan_out*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {phase_half phase_qtr scan_out*}]
-set_input_delay {*}$core_outside -max 256 [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en scan_in*}]
+# Chains 0 to 7 start and end on clk_core flops of the partitions. The top's own chains 8 to 15 start
+# and end on clk_half flops, because nearly all of the top's scan flops run on the divided clocks.
+set partition_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set partition_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set top_chains [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set top_outputs [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$core_outside -max 256 [concat [get_ports {phase_half phase_qtr}] $partition_outputs]
+set_output_delay {*}$core_outside -min 0 [concat [get_ports {phase_half phase_qtr}] $partition_outputs]
+set_input_delay {*}$core_outside -max 256 [concat [get_ports {test_mode scan_en}] $partition_chains]
+set_input_delay {*}$core_outside -min 0 [concat [get_ports {test_mode scan_en}] $partition_chains]
+set_output_delay {*}$half_outside -max 512 $top_outputs
+set_output_delay {*}$half_outside -min 0 $top_outputs
+set_input_delay {*}$half_outside -max 512 $top_chains
+set_input_delay {*}$half_outside -min 0 $top_chains
 
 # RESETS
 set_input_delay {*}$core_outside -max 256 [get_ports rst_n]

@@ -36,6 +36,9 @@ set_output_delay {*}$core_outside -max 2000 [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]
 
 # RESETS
+# The resets keep the functional budget, within the one core cycle that bounds them below.
+set_input_delay {*}$core_outside -max 256 [get_ports {rst_n rst_rx*_n}]
+
 # The resets assert asynchronously and are released through a synchronizer in every domain they reach,
 # so their release is not held to a hold check. The bound keeps both clock latencies, because the input
 # delay counts from the mean register clock arrival; it then holds budget and wire to one core cycle.

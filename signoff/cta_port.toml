@@ -87,3 +87,33 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_gray", "u_rx_fifo.write_gray"]
+reason = "the receive FIFO's pointers cross between clk_rx and clk_core in Gray code through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].data"]
+to = ["u_rx_fifo.rd_data"]
+reason = "a FIFO entry is read on clk_core only after its write pointer has passed the synchronizer, and it is not written again until the read pointer has crossed back"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_block_reset_sync.first_stage", "u_block_reset_sync.rst_sync_n", "u_core_reset_sync.first_stage", "u_core_reset_sync.rst_sync_n", "u_rx_reset_sync.first_stage", "u_rx_reset_sync.rst_sync_n"]
+reason = "the partition reset asserts asynchronously and is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.rst_sync_n", "u_rx_reset_sync.first_stage", "u_rx_reset_sync.rst_sync_n"]
+reason = "the PHY reset asserts asynchronously and is released through a synchronizer in each domain"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["qf_desc[3]", "qf_desc[11]", "qf_desc[12]", "qf_desc[13]", "qf_desc[14]", "qf_desc[15]", "qf_desc[19]", "qf_desc[27]", "qf_desc[28]", "qf_desc[29]", "qf_desc[30]", "qf_desc[31]", "qf_desc[35]", "qf_desc[43]", "qf_desc[44]", "qf_desc[45]", "qf_desc[46]", "qf_desc[47]", "qf_desc[51]", "qf_desc[59]", "qf_desc[60]", "qf_desc[61]", "qf_desc[62]", "qf_desc[63]"]
+reason = "the tracker frees entries by valid, channel, abort and tag alone; eom (bit 3) and the reserved bits 15 to 11 of each fabric-word descriptor are not needed there, and synthesis drops their registers"

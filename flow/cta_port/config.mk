@@ -31,10 +31,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # PLACEMENT
-# The chain is stitched by location once global placement has spread the flops.
+# Inputs that port buffering left bare get a buffer, and the chain is stitched by location once
+# global placement has spread the flops.
 export SCAN_PORTS = scan_in:scan_out
 export SCAN_CLOCK = clk_core
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../scripts/place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../scripts/place_repair.tcl
 export PLACE_DENSITY = 0.74

@@ -28,10 +28,11 @@ for {set row 8} {$row < 16} {incr row} {
 
 # CORE GRID
 # M1 rails under the rows, M4 and M5 straps, and the M5 straps as the supply pins, where the top
-# drops its vias from M6. M6 and up stay free for the top.
+# drops its vias from M6. M6 and up stay free for the top. The M1 rails reach the M5 straps only, so
+# their pitch sets the drop: at 10.8 um the partition alone dropped 4.0% on VDD, against the 1% limit.
 define_pdn_grid -name core -voltage_domains CORE -pins M5 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M4 -width $m4_width -spacing [expr {2.16 - $m4_width}] -pitch 4.32 -offset $m4_offset
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 5.088 -pitch 10.8 -offset 1.32
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 2.376 -pitch 5.376 -offset 1.32
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M4 M5}

@@ -42,7 +42,10 @@ export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+# Rows end 3.3 um below a macro, so that the strip under each partition holds no cell. The PHY and
+# credit ports cross it on M5 straight to their partition pins, and repeaters would otherwise gather
+# there and cross the columns on M2 to M5.
+export MACRO_ROWS_HALO_Y = 3.3
 export PDN_TCL = $(DESIGN_DIR)/power_grid.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/scan_swap.tcl
 
@@ -55,7 +58,9 @@ export MAX_ROUTING_LAYER = M7
 # Chains 0 to 7 run through the partitions. The top's own flops form chains 8 to 15, stitched by
 # location once global placement has spread them.
 export SCAN_PORTS = $(foreach chain,8 9 10 11 12 13 14 15,scan_in[$(chain)]:scan_out[$(chain)])
-export SCAN_CLOCK = clk_core
+export SCAN_CLOCK = clk_half
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export SCAN_PARTITION_CHAINS = $(abspath $(TOP_FLOW)/../../build/cta_port/final/scan_chains.txt)
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1

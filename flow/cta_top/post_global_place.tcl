@@ -11,7 +11,7 @@ foreach bterm [$block getBTerms] {
   if {![string match BUF* [[$buffer getMaster] getName]]} continue
   set far_net NULL
   foreach iterm [$buffer getITerms] {
-    if {[$iterm isSignal] && [$iterm getNet] ne $net} {
+    if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne $net} {
       set far_net [$iterm getNet]
     }
   }
@@ -32,5 +32,26 @@ if {[llength $port_buffers]} {
 }
 utl::info FLW 951 "[llength $port_buffers] port buffers removed on partition ports."
 
+source [file join [file dirname [info script]] .. scripts port_buffers.tcl]
+
 # SCAN CHAINS
 source [file join [file dirname [info script]] .. scripts scan_stitch.tcl]
+
+# PARTITION CHAINS
+# Chains 0 to 7 pass through one partition each, wired in the RTL. They are listed with the parity of
+# the partition's own chain, whose flops each invert.
+set partition_flops 0
+set listing [open $::env(SCAN_PARTITION_CHAINS)]
+foreach line [split [read $listing] \n] {
+  if {[llength $line] == 5 && [lindex $line 0] eq "CHAIN"} {
+    incr partition_flops
+  }
+}
+close $listing
+set file [open $::env(RESULTS_DIR)/scan_chains.txt a]
+for {set chain 0} {$chain < 8} {incr chain} {
+  puts $file "CHAIN $chain scan_in scan_in\[$chain\]"
+  puts $file "CHAIN $chain u_port$chain cta_port [expr {$partition_flops % 2}]"
+  puts $file "CHAIN $chain scan_out scan_out\[$chain\]"
+}
+close $file

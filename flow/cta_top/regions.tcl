@@ -25,16 +25,6 @@ proc hold_in_region {name box pattern} {
   utl::info FLW 931 "$count cells matching $pattern held in $name."
 }
 
-# STRIPS UNDER THE PARTITIONS
-# No cell is placed between a partition and the south edge. The PHY and credit ports cross there on
-# M5 straight to their partition pins, and repeaters of the pass-through bus would otherwise gather
-# there and cross the columns on M2 to M5.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cta_port"} continue
-  set box [$inst getBBox]
-  odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] [$box yMin]
-}
-
 # PASS-THROUGH STRIPS
 # The first stage of the bus is held in the strip along the west edge and the second in the strip
 # along the east edge, each as tall as the partition band, so that the bus crosses the die once,

@@ -130,7 +130,10 @@ foreach ports $chain_ports members $chains {
     [$out_driver findITerm A] disconnect
     [$out_driver findITerm A] connect $previous
   } elseif {$out_driver eq "" || [string match TIE* [[$out_driver getMaster] getName]]} {
+    # Synthesis shares the tie net, named after the port, with constant inputs elsewhere. It keeps
+    # those loads under a name of its own, so that the netlist does not drive the port twice.
     $out_term disconnect
+    $tie_net rename "[regsub -all {[^A-Za-z0-9_]} $scan_out _]_tie"
     $out_term connect $previous
   } else {
     utl::error FLW 933 "$scan_out is driven by [$out_driver getName], neither a buffer nor a tie cell."
