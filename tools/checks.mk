@@ -1,0 +1,171 @@
+POPPY ?= poppy
+VERILATOR ?= verilator
+CHECKS_BUILD ?= build/checks
+CHECKS_THREADS ?= 3
+POPPY_RUN = $(POPPY) sim --seed 1 --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
+  --cache $(CHECKS_BUILD)/poppy_cache
+
+ASAP7_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SRAM_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
+
+.PHONY: checks divider-phase divider-phase-verilator divider-phase-cases reset-x reset-x-cases \
+  reset-x-netlist scan-shift scan-shift-sample scan-shift-cases
+
+checks: divider-phase divider-phase-verilator divider-phase-cases reset-x reset-x-cases \
+  scan-shift-sample scan-shift-cases
+
+# VERDICTS
+# A run passes only with exit code 0 and its pass line. A case passes only when its run fails with
+# the expected message.
+define expect_pass
+if [ $$code -eq 0 ] && grep -q '$(2)' $(1); then \
+  echo "  $$(grep -m1 '$(2)' $(1))"; \
+else \
+  echo "  FAIL, exit $$code: $(1)"; grep -E 'FAIL|ERROR|Error|error' $(1) | head -8; failed=$$((failed + 1)); \
+fi
+endef
+
+define expect_failure
+if [ $$code -eq 0 ]; then \
+  echo "  FAIL: $(1) passed, but its case must fail"; failed=$$((failed + 1)); \
+elif ! grep -q -- "$(2)" $(1); then \
+  echo "  FAIL: $(1) failed without '$(2)'"; tail -5 $(1); failed=$$((failed + 1)); \
+else \
+  echo "  fails as expected: $$(grep -m1 -- "$(2)" $(1) | cut -c1-200)"; \
+fi
+endef
+
+# DIVIDER PHASE
+# The generated clocks of both modes' constraints, against the RTL of the clock generator
+DIVIDER_BUILD = $(CHECKS_BUILD)/divider_phase
+DIVIDER_SDC = constraints/cta_top.func.sdc constraints/cta_top.shift.sdc
+DIVIDER_FILES = tests/divider_phase/divider_phase_tb.sv rtl/cta_clock_gen.sv rtl/cta_clock_mux.sv \
+  rtl/cta_reset_sync.sv tb/models/AO22x2_ASAP7_75t_R.sv tb/models/INVx2_ASAP7_75t_R.sv
+DIVIDER_CASES = 'qtr_edges_late|clk_qtr is 1 after clk_core edge 0' 'duty_cycle|option -duty_cycle is not handled'
+
+divider-phase:
+	@rm -rf $(DIVIDER_BUILD)/modes && mkdir -p $(DIVIDER_BUILD)/modes
+	tclsh tests/divider_phase/sdc_clocks.tcl $(DIVIDER_BUILD)/modes $(DIVIDER_SDC)
+	@failed=0; for sdc in $(DIVIDER_SDC); do \
+	  mode=$$(basename $$sdc .sdc); log=$(DIVIDER_BUILD)/modes/$$mode/poppy.log; \
+	  $(POPPY_RUN) -I$(DIVIDER_BUILD)/modes/$$mode $(DIVIDER_FILES) --top divider_phase_tb > $$log 2>&1; code=$$?; \
+	  $(call expect_pass,$$log,^DIVIDER PHASE PASS); \
+	done; [ $$failed -eq 0 ]
+
+divider-phase-verilator:
+	@rm -rf $(DIVIDER_BUILD)/verilator && mkdir -p $(DIVIDER_BUILD)/verilator
+	tclsh tests/divider_phase/sdc_clocks.tcl $(DIVIDER_BUILD)/verilator $(DIVIDER_SDC)
+	@failed=0; for sdc in $(DIVIDER_SDC); do \
+	  mode=$$(basename $$sdc .sdc); folder=$(DIVIDER_BUILD)/verilator/$$mode; \
+	  $(VERILATOR) --binary --timing -j $(CHECKS_THREADS) -Wno-fatal -Wno-lint -Wno-style -I$$folder \
+	    --Mdir $$folder/obj --top-module divider_phase_tb -o divider_phase_tb $(DIVIDER_FILES) \
+	    > $$folder/build.log 2>&1 && $$folder/obj/divider_phase_tb > $$folder/run.log 2>&1; code=$$?; \
+	  [ -f $$folder/run.log ] || cp $$folder/build.log $$folder/run.log; \
+	  $(call expect_pass,$$folder/run.log,^DIVIDER PHASE PASS); \
+	done; [ $$failed -eq 0 ]
+
+divider-phase-cases:
+	@rm -rf $(DIVIDER_BUILD)/cases && mkdir -p $(DIVIDER_BUILD)/cases
+	@failed=0; for pair in $(DIVIDER_CASES); do \
+	  case=$${pair%%|*}; message=$${pair#*|}; log=$(DIVIDER_BUILD)/cases/$$case.log; \
+	  { tclsh tests/divider_phase/sdc_clocks.tcl $(DIVIDER_BUILD)/cases tests/cases/divider_phase/$$case.sdc && \
+	    $(POPPY_RUN) -I$(DIVIDER_BUILD)/cases/$$case $(DIVIDER_FILES) --top divider_phase_tb; } > $$log 2>&1; code=$$?; \
+	  echo "tests/cases/divider_phase/$$case.sdc"; \
+	  $(call expect_failure,$$log,$$message); \
+	done; [ $$failed -eq 0 ]
+
+# FOUR-STATE RESET
+# The top from unknown state, reset as the interface specifies, with idle inputs
+RESET_X_BUILD = $(CHECKS_BUILD)/reset_x
+RESET_X_FILES = tests/reset_x/reset_x_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
+RESET_X_CASES = 'arvalid_unknown|s_axi_arready is unknown' 'no_block_reset|valid is unknown before rst_n is released'
+RESET_X_NETLISTS ?= build/cta_top/synth/cta_top.v build/cta_port/synth/cta_port.v
+
+reset-x:
+	@mkdir -p $(RESET_X_BUILD)
+	@failed=0; log=$(RESET_X_BUILD)/rtl.log; \
+	$(POPPY_RUN) $(RESET_X_FILES) --top reset_x_tb > $$log 2>&1; code=$$?; \
+	$(call expect_pass,$$log,^RESET X PASS); \
+	[ $$failed -eq 0 ]
+
+reset-x-cases:
+	@mkdir -p $(RESET_X_BUILD)
+	@failed=0; for pair in $(RESET_X_CASES); do \
+	  case=$${pair%%|*}; message=$${pair#*|}; log=$(RESET_X_BUILD)/$$case.log; \
+	  $(POPPY_RUN) $(RESET_X_FILES) --top reset_x_tb -f tests/cases/reset_x/$$case.f > $$log 2>&1; code=$$?; \
+	  echo "tests/cases/reset_x/$$case.f"; \
+	  $(call expect_failure,$$log,$$message); \
+	done; [ $$failed -eq 0 ]
+
+# The same bench on netlists, every threshold voltage on the kit's regular cell models
+reset-x-netlist:
+	@rm -rf $(RESET_X_BUILD)/netlist && mkdir -p $(RESET_X_BUILD)/netlist
+	@for file in $(RESET_X_NETLISTS) $(ASAP7_CELL_MODELS); do \
+	  [ -f $$file ] || { echo "RESET X FAIL: no $$file"; exit 1; }; \
+	done; [ -n "$(ASAP7_CELL_MODELS)" ] || { echo "RESET X FAIL: no cell models under FLOW_HOME"; exit 1; }
+	@for file in $(RESET_X_NETLISTS); do \
+	  sed -E 's/(_ASAP7_75t_)S?L([[:space:]])/\1R\2/g' $$file > $(RESET_X_BUILD)/netlist/$$(basename $$file); \
+	done
+	@failed=0; log=$(RESET_X_BUILD)/netlist/poppy.log; \
+	$(POPPY_RUN) -nospecify tests/reset_x/reset_x_tb.sv $(addprefix $(RESET_X_BUILD)/netlist/,$(notdir $(RESET_X_NETLISTS))) \
+	  $(ASAP7_CELL_MODELS) $(SRAM_MODELS) --top reset_x_tb > $$log 2>&1; code=$$?; \
+	$(call expect_pass,$$log,^RESET X PASS); \
+	[ $$failed -eq 0 ]
+
+# SCAN SHIFT
+# The chains of a netlist walked and held to its chain file, then shifted in the simulator.
+# $(call scan_shift_run,FOLDER,ARGUMENTS,SHIFT_SDC)
+define scan_shift_run
+rm -rf $(1) && mkdir -p $(1); \
+if [ -z "$(ASAP7_CELL_MODELS)" ]; then echo "SCAN SHIFT FAIL: no cell models under FLOW_HOME" > $(1)/chains.log; fi; \
+[ -n "$(ASAP7_CELL_MODELS)" ] && tclsh tests/scan_shift/scan_chains.tcl $(2) -models $(ASAP7_CELL_MODELS) $(SRAM_MODELS) \
+  -sdc $(3) -out $(1) >> $(1)/chains.log 2>&1; walk=$$?; \
+if [ -f $(1)/files.f ]; then \
+  $(POPPY_RUN) -nospecify -f $(1)/files.f -I$(1) tests/scan_shift/scan_shift_tb.sv --top scan_shift_tb > $(1)/poppy.log 2>&1; shift=$$?; \
+else \
+  echo "SCAN SHIFT FAIL: no bench files written" > $(1)/poppy.log; shift=1; \
+fi
+endef
+
+SCAN_BUILD = $(CHECKS_BUILD)/scan_shift
+SCAN_SAMPLES = tests/cases/scan_shift
+PARTITION ?= cta_port
+
+scan-shift:
+	@[ -n "$(LEVEL)" ] && [ -n "$(NETLIST)" ] && [ -n "$(CHAINS)" ] || \
+	  { echo "SCAN SHIFT FAIL: give LEVEL, NETLIST and CHAINS, and PARTITION_NETLIST and PARTITION_CHAINS for the top"; exit 1; }
+	@failed=0; folder=$(SCAN_BUILD)/$(LEVEL); \
+	$(call scan_shift_run,$$folder,-top $(LEVEL) -netlist $(NETLIST) -chains $(LEVEL) $(CHAINS) \
+	  $(if $(PARTITION_NETLIST),-netlist $(PARTITION_NETLIST) -chains $(PARTITION) $(PARTITION_CHAINS)),constraints/$(LEVEL).shift.sdc); \
+	cat $$folder/chains.log; \
+	code=$$walk; $(call expect_pass,$$folder/chains.log,^SCAN CHAIN PASS); \
+	code=$$shift; $(call expect_pass,$$folder/poppy.log,^SCAN SHIFT PASS); \
+	[ $$failed -eq 0 ]
+
+# The hand-written sample netlists: a partition alone and a top with two of them
+scan-shift-sample:
+	@failed=0; folder=$(SCAN_BUILD)/sample_port; \
+	$(call scan_shift_run,$$folder,-top sample_port -netlist $(SCAN_SAMPLES)/sample_port.v \
+	  -chains sample_port $(SCAN_SAMPLES)/sample_port.chains,constraints/cta_port.shift.sdc); \
+	code=$$walk; $(call expect_pass,$$folder/chains.log,^SCAN CHAIN PASS); \
+	code=$$shift; $(call expect_pass,$$folder/poppy.log,^SCAN SHIFT PASS); \
+	folder=$(SCAN_BUILD)/sample_top; \
+	$(call scan_shift_run,$$folder,-top sample_top -netlist $(SCAN_SAMPLES)/sample_top.v \
+	  -netlist $(SCAN_SAMPLES)/sample_port.v -chains sample_top $(SCAN_SAMPLES)/sample_top.chains \
+	  -chains sample_port $(SCAN_SAMPLES)/sample_port.chains,constraints/cta_top.shift.sdc); \
+	code=$$walk; $(call expect_pass,$$folder/chains.log,^SCAN CHAIN PASS); \
+	code=$$shift; $(call expect_pass,$$folder/poppy.log,^SCAN SHIFT PASS); \
+	[ $$failed -eq 0 ]
+
+# u_b_reg takes its scan input from the flop two places before it, which leaves u_a_reg and the
+# inverter after it off the chain.
+scan-shift-cases:
+	@failed=0; folder=$(SCAN_BUILD)/rewired; \
+	mkdir -p $(SCAN_BUILD); \
+	tclsh $(SCAN_SAMPLES)/rewire_si.tcl $(SCAN_SAMPLES)/sample_port.v $(SCAN_BUILD)/sample_port_rewired.v u_b_reg low_q || exit 1; \
+	$(call scan_shift_run,$$folder,-top sample_port -netlist $(SCAN_BUILD)/sample_port_rewired.v \
+	  -chains sample_port $(SCAN_SAMPLES)/sample_port.chains,constraints/cta_port.shift.sdc); \
+	echo "$(SCAN_SAMPLES)/sample_port.v with u_b_reg/SI on low_q"; \
+	code=$$walk; $(call expect_failure,$$folder/chains.log,u_a_reg); \
+	code=$$shift; $(call expect_failure,$$folder/poppy.log,best fit latency 2); \
+	[ $$failed -eq 0 ]
