@@ -26,7 +26,7 @@ define layout_level
 $(1)_BUILD ?= build/$(1)
 $(1)_CONFIG := flow/$(1)/config.mk
 $(1)_HOOKS = $$(addprefix flow/scripts/,floorplan.tcl pins.tcl registers.tcl scan_swap.tcl scan_stitch.tcl \
-  place.tcl place_repair.tcl) $$(wildcard flow/$(1)/*.tcl)
+  port_buffers.tcl place.tcl place_repair.tcl) $$(wildcard flow/$(1)/*.tcl)
 $(1)_RESULTS = $$($(1)_BUILD)/results
 $(1)_STAMPS = $$($(1)_BUILD)/stamps
 $(1)_NETLIST = $$($(1)_BUILD)/synth/$(1).v
