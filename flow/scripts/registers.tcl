@@ -35,7 +35,7 @@ proc driver_of {net} {
     if {[string match TIE* $cell]} {
       return [list constant $driver 0]
     }
-    if {![regexp {^(BUF|INV|HB)[x0-9]} $cell]} {
+    if {![regexp {^(BUF|INV|HB|CKINVDC)[x0-9]} $cell]} {
       set output_inverted [expr {[$driver findITerm QN] ne "NULL"}]
       return [list cell $driver [expr {($inverted + $output_inverted) % 2}]]
     }
