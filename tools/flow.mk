@@ -19,11 +19,14 @@ FLOW_SETTINGS = PLATFORM_DIR DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LE
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER DIE_AREA CORE_AREA RCX_RULES SCAN_PORTS
 
 # LEVEL RULES
-# $(1) is the level. The including makefile sets $(1)_RTL, $(1)_SDC and, for trial sizes only,
+# $(1) is the level. The including makefile sets $(1)_RTL and, for trial sizes only,
 # $(1)_PARAMETERS. The layout settings are in flow/$(1)/config.mk.
 define layout_level
 
 $(1)_BUILD ?= build/$(1)
+# Synthesis and layout read the functional constraints with the layout's additions; sign-off reads
+# the mode files alone.
+$(1)_SDC = $$($(1)_BUILD)/layout.sdc
 $(1)_CONFIG := flow/$(1)/config.mk
 $(1)_HOOKS = $$(addprefix flow/scripts/,floorplan.tcl pins.tcl registers.tcl scan_swap.tcl scan_stitch.tcl \
   port_buffers.tcl place.tcl place_repair.tcl) $$(wildcard flow/$(1)/*.tcl)
@@ -39,7 +42,9 @@ $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   RESULTS_DIR=$$(abspath $$($(1)_RESULTS)) \
   LOG_DIR=$$(abspath $$($(1)_BUILD)/logs) \
   REPORTS_DIR=$$(abspath $$($(1)_BUILD)/reports) \
-  OBJECTS_DIR=$$(abspath $$($(1)_BUILD)/objects)
+  OBJECTS_DIR=$$(abspath $$($(1)_BUILD)/objects) \
+  SDC_FILE=$$(abspath $$($(1)_SDC)) \
+  CTA_SDC=$$(abspath $$($(1)_SDC))
 
 $(1)_SETTINGS = $$(shell $$($(1)_FLOW) $$(addprefix print-,$$(FLOW_SETTINGS)) | sed -n "s/^\([A-Z_0-9]*\): \(.*\)/\1='\2'/p")
 
@@ -58,8 +63,13 @@ $(1)-place: $$($(1)_RESULTS)/3_place.odb
 $(1)-def: $$($(1)_BUILD)/placed.def
 $(1)-ci: $(1)-place $(1)-def $(1)-check $(1)-report
 
+# CONSTRAINTS
+$$($(1)_SDC): constraints/$(1).func.sdc constraints/$(1).layout.sdc
+	mkdir -p $$(@D)
+	{ echo "# Written by make: constraints/$(1).func.sdc, then constraints/$(1).layout.sdc."; cat $$^; } > $$@
+
 # SYNTHESIS
-$$($(1)_STAMPS)/synth.sha256: FORCE
+$$($(1)_STAMPS)/synth.sha256: $$($(1)_SDC) FORCE
 	@$$(call write_stamp,$$@,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl,\
 	  "$$$$($$(GATESYN) --version)" '$$($(1)_PARAMETERS)' "$$($(1)_SETTINGS)")
 
@@ -79,7 +89,7 @@ $$($(1)_NETLIST): $$($(1)_STAMPS)/synth.sha256
 
 # FLOORPLAN
 # Reading the netlist into a database is the first step of the floorplan stage.
-$$($(1)_STAMPS)/floorplan.sha256: $$($(1)_NETLIST) FORCE
+$$($(1)_STAMPS)/floorplan.sha256: $$($(1)_NETLIST) $$($(1)_SDC) FORCE
 	@$$(call write_stamp,$$@,$$($(1)_NETLIST) $$($(1)_SDC) $$($(1)_CONFIG) $$($(1)_HOOKS) $$($(1)_VIEWS),"$$$$($$(LAYPNR) --version)")
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan.sha256

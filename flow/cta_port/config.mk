@@ -1,6 +1,6 @@
 export PLATFORM = asap7
 export DESIGN_NAME = cta_port
-export SDC_FILE = $(DESIGN_DIR)/../../constraints/cta_port.func.sdc
+# SDC_FILE is passed by make: build/cta_port/layout.sdc (tools/flow.mk).
 export NUM_CORES = 6
 
 # LIBRARIES AND CORNERS

@@ -2,7 +2,7 @@ TOP_FLOW := $(dir $(lastword $(MAKEFILE_LIST)))
 
 export PLATFORM = asap7
 export DESIGN_NAME = cta_top
-export SDC_FILE = $(DESIGN_DIR)/../../constraints/cta_top.func.sdc
+# SDC_FILE is passed by make: build/cta_top/layout.sdc (tools/flow.mk).
 export NUM_CORES = 8
 
 # PARTITION VIEWS

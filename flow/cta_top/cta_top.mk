@@ -1,5 +1,4 @@
 cta_top_RTL ?= $(sort $(wildcard rtl/*.sv))
-cta_top_SDC = constraints/cta_top.func.sdc
 
 $(eval $(call layout_level,cta_top))
 

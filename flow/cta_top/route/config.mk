@@ -11,7 +11,7 @@ export CLOCK_SKEW_LIMIT = 60
 export PRE_CTS_TCL = $(DESIGN_DIR)/route/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/route/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTA_SDC = $(abspath $(DESIGN_DIR)/../../constraints/cta_top.func.sdc)
+# CTA_SDC, the constraints that the hooks read again, is passed by make with SDC_FILE.
 export HOLD_SLACK_MARGIN = 6
 
 # GLOBAL ROUTE
