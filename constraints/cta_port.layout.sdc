@@ -1,16 +1,18 @@
 
 # LAYOUT ADDITIONS
 # Synthesis and layout read these lines after the functional constraints (tools/flow.mk joins the two
-# files); sign-off reads the functional file alone, where it holds scan_en at 0.
+# files); sign-off reads the functional file alone, where it holds scan_en at 0, and the shift file.
 #
-# scan_en is free in the layout, so that it gets a buffer tree and its scan enables get hold repair.
-# Its input delay above counts from the clk_core registers, and the PHY crossing bound would then hold
-# its paths into the clk_rx registers to 320 ps after the clk_core edge, which no buffer tree across
-# the partition meets. In shift those registers run on clk_core through the test mux, so here scan_en
-# is timed at them against their own clock, with the same budget, and not against clk_core.
+# scan_en and scan_in are left free in the layout, so that they get buffer trees and hold repair at the
+# scan enables and scan inputs. Their setup matters only in shift, at 5 ns with 40% of the cycle for
+# the tester, where the shift mode times it. Held to the functional clocks they fail for no reason:
+# scan_en into the clk_rx registers under the PHY crossing bound, and chains that start on
+# falling-edge registers half a cycle after the scan_in edge. Here they are bounded by the shift budget
+# (5,000 ps less 2,000 ps), and their hold checks stay as the functional constraints give them.
+set_max_delay 3000 -from [get_ports {scan_en scan_in*}]
+
+# The clk_rx registers run on clk_core in shift, through the test mux, while the functional bound
+# between the two clocks has no hold check. scan_en is therefore also timed against clk_rx, so that
+# their scan enables get hold repair; the bound above covers its setup from either clock.
 set_input_delay {*}$rx_outside -max 256 -add_delay [get_ports scan_en]
 set_input_delay {*}$rx_outside -min 0 -add_delay [get_ports scan_en]
-# scan_en paths into clk_rx registers count from the clk_rx edge alone.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_rx]
-# scan_en paths into clk_core registers count from the clk_core edge alone.
-set_false_path -from [get_clocks clk_rx] -through [get_ports scan_en] -to [get_clocks clk_core]

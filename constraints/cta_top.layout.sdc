@@ -1,25 +1,12 @@
 
 # LAYOUT ADDITIONS
 # Synthesis and layout read these lines after the functional constraints (tools/flow.mk joins the two
-# files); sign-off reads the functional file alone, where it holds scan_en at 0.
+# files); sign-off reads the functional file alone, where it holds scan_en at 0, and the shift file.
 #
-# scan_en is free in the layout, so that it gets a buffer tree and its scan enables get hold repair.
-# Its input delay above counts from the clk_core registers, and the crossing bound from clk_core to the
-# PHY clocks would then hold its paths into each partition's clk_rx registers to one core cycle after
-# the clk_core edge, across the die and the partition's own scan_en tree. In shift those registers run
-# on clk_core through the test mux, so here scan_en is timed at them against their port's clk_rx, with
-# the same budget, and not against the other clocks.
-set scan_en_port [get_ports scan_en]
-set rx_clock_names {}
-for {set port 0} {$port < 8} {incr port} {
-  lappend rx_clock_names clk_rx$port
-  set_input_delay {*}[at_mean_arrival clk_rx$port] -max 256 -add_delay $scan_en_port
-  set_input_delay {*}[at_mean_arrival clk_rx$port] -min 0 -add_delay $scan_en_port
-}
-# scan_en paths into clk_rx registers count from that clk_rx edge alone.
-set_false_path -from [get_clocks {clk_core clk_half clk_qtr}] -through $scan_en_port -to [get_clocks clk_rx*]
-for {set port 0} {$port < 8} {incr port} {
-  set others [concat clk_core clk_half clk_qtr [lsearch -all -inline -not -exact $rx_clock_names clk_rx$port]]
-  # scan_en paths into other clocks' registers do not count from this clk_rx edge.
-  set_false_path -from [get_clocks clk_rx$port] -through $scan_en_port -to [get_clocks $others]
-}
+# scan_en and scan_in are left free in the layout, so that they get buffer trees and hold repair at the
+# scan enables and scan inputs. Their setup matters only in shift, at 5 ns with 40% of the cycle for
+# the tester, where the shift mode times it. Held to the functional clocks they fail for no reason:
+# scan_en into the clk_rx registers under the PHY crossing bound, and chains that start on
+# falling-edge registers half a cycle after the scan_in edge. Here they are bounded by the shift budget
+# (5,000 ps less 2,000 ps), and their hold checks stay as the functional constraints give them.
+set_max_delay 3000 -from [get_ports {scan_en scan_in*}]

@@ -27,12 +27,17 @@ for {set row 8} {$row < 16} {incr row} {
 }
 
 # CORE GRID
-# M1 rails under the rows, M4 and M5 straps, and the M5 straps as the supply pins, where the top
-# drops its vias from M6. M6 and up stay free for the top. The M1 rails reach the M5 straps only, so
-# their pitch sets the drop: at 10.8 um the partition alone dropped 4.0% on VDD, against the 1% limit.
+# M1 rails under the rows with M2 rails over them, M4 and M5 straps, and the M5 straps as the supply
+# pins, where the top drops its vias from M6. M6 and up stay free for the top. The rails reach the M5
+# straps only, so the strap pitch sets the drop: at 10.8 um the partition alone dropped 4.0% on VDD,
+# against the 1% limit. The M2 rails run the whole row, so every V1 between the rails has M2 beyond
+# its ends: stacks from M1 straight to M5 left bare V1 cuts whose corners came within 30 nm of the
+# router's own V1 cuts (rule V1.S.3).
 define_pdn_grid -name core -voltage_domains CORE -pins M5 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M4 -width $m4_width -spacing [expr {2.16 - $m4_width}] -pitch 4.32 -offset $m4_offset
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 2.376 -pitch 5.376 -offset 1.32
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M4 M5}
