@@ -8,7 +8,9 @@ include tools/route.mk
 $(eval $(call route_level,cta_port))
 $(eval $(call route_level,cta_top))
 -include tools/sim.mk
+-include tools/equivalence.mk
 -include tools/checks.mk
+-include tools/timing.mk
 -include model/model.mk
 
 LEVELS = cta_port cta_top
