@@ -49,7 +49,7 @@ $(1)_EQ_LIBS = $$(realpath $$(filter-out $$(CURDIR)/%,$$(shell $$($(1)_FLOW) pri
 .PHONY: $(1)-eqcheck $(1)-eqcheck-fault
 
 # REFERENCE
-$$($(1)_EQ)/in/ref.v: $$($(1)_RTL) tools/eqcheck.mk
+$$($(1)_EQ)/in/ref.v: $$($(1)_RTL) tools/equivalence.mk
 	mkdir -p $$(@D)
 	$$(GATESYN) ref --top $(1) $$(addprefix --lib ,$$($(1)_EQ_LIBS)) $$(addprefix --blackbox ,$$($(1)_EQ_BOXES)) \
 	  $$(addprefix --remove-port ,$$($(1)_EQ_REMOVED)) --threads $$(EQCHECK_THREADS) \
