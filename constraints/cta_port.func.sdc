@@ -15,8 +15,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_rx]
 # Functional mode: the clk_rx test mux passes clk_rx to the FIFO write side.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is left free, so that the layout repairs hold on the scan enables and scan inputs too. The
-# shift mode times the chains at the shift clock.
+# scan_en is 0 outside shift; the shift mode times the chains at the shift clock. The layout frees it
+# again (cta_port.layout.sdc), so that the scan enables and scan inputs get buffers and hold repair.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -3,12 +3,14 @@
 # Synthesis and layout read these lines after the functional constraints (tools/flow.mk joins the two
 # files); sign-off reads the functional file alone, where it holds scan_en at 0, and the shift file.
 #
-# scan_en and scan_in are left free in the layout, so that they get buffer trees and hold repair at the
-# scan enables and scan inputs. Their setup matters only in shift, at 5 ns with 40% of the cycle for
-# the tester, where the shift mode times it. Held to the functional clocks they fail for no reason:
-# scan_en into the clk_rx registers under the PHY crossing bound, and chains that start on
-# falling-edge registers half a cycle after the scan_in edge. Here they are bounded by the shift budget
-# (5,000 ps less 2,000 ps), and their hold checks stay as the functional constraints give them.
+# scan_en, which the functional constraints hold at 0, is freed in the layout, so that it and scan_in
+# get buffer trees and hold repair at the scan enables and scan inputs. Their setup matters only in
+# shift, at 5 ns with 40% of the cycle for the tester, where the shift mode times it. Held to the
+# functional clocks they fail for no reason: scan_en into the clk_rx registers under the PHY crossing
+# bound, and chains that start on falling-edge registers half a cycle after the scan_in edge. Here
+# they are bounded by the shift budget (5,000 ps less 2,000 ps), and their hold checks stay as the
+# functional constraints give them.
+unset_case_analysis [get_ports scan_en]
 set_max_delay 3000 -from [get_ports {scan_en scan_in*}]
 
 # The clk_rx registers run on clk_core in shift, through the test mux, while the functional bound

@@ -27,9 +27,11 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # MODE
-# In functional mode every clock mux passes its functional clock. scan_en is left free, so that the
-# layout repairs hold on the scan enables and scan inputs too. Shift is timed in its own mode.
+# In functional mode every clock mux passes its functional clock.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is 0 outside shift; shift is timed in its own mode. The layout frees it again
+# (cta_top.layout.sdc), so that the scan enables and scan inputs get buffers and hold repair.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -88,9 +88,15 @@ for {set chain 0} {$chain < $count} {incr chain} {
 }
 
 # STITCH
-# Each scan input takes the previous flop's QN, so every flop inverts the shifted pattern. scan_out, or
-# its port buffer, is taken off the tie cell that the RTL gave it.
+# Each scan input takes the previous flop's QN, so every flop inverts the shifted pattern. The last
+# flop reaches scan_out through an AND gate with scan_en, so that scan_out stays 0 outside shift, as
+# the RTL ties it. scan_out, or its port buffer, is taken off the tie cell that the RTL gave it.
 set listing {}
+set enable_term [$block findBTerm scan_en]
+if {$enable_term eq "NULL" || [$enable_term getNet] eq "NULL"} {
+  utl::error FLW 936 "Scan port scan_en is missing or unconnected."
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 foreach ports $chain_ports members $chains {
   lassign $ports scan_in scan_out
   set chain [regexp -inline {\d+} $scan_in]
@@ -118,6 +124,14 @@ foreach ports $chain_ports members $chains {
     }
     lappend listing "CHAIN $chain [$inst getName] [[$inst getMaster] getName] 1"
   }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set last_box [[lindex $members end 0] getBBox]
+  $gate setLocation [$last_box xMin] [$last_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [$enable_term getNet]
+  set previous [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $previous
   set tie_net [$out_term getNet]
   set out_driver {}
   foreach iterm [$tie_net getITerms] {

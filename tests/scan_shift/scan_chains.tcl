@@ -209,7 +209,7 @@ proc pin_bits {pin msb lsb} {
 # DRIVERS
 # For every module: the driver of each net bit, and the nets on the input pins that the walk
 # follows. Kept in arrays indexed by module and net, or module, instance and pin.
-set followed_inputs {A SI SE scan_in}
+set followed_inputs {A B SI SE scan_in}
 set unmodelled {}
 foreach module $modules {
   foreach {name properties} $ports($module) {
@@ -278,6 +278,16 @@ proc inverting {cell} {
   regexp {^(INV|CKINV)} $cell
 }
 
+# An AND2 gate whose B input is scan_en, not inverted, passes its A input in shift.
+proc scan_out_gate {module name cell} {
+  global input_net
+  if {![regexp {^AND2x} $cell] || ![info exists input_net($module,$name,B)]} {
+    return 0
+  }
+  set enable [source_of $module $input_net($module,$name,B)]
+  expr {[lindex $enable 0] eq "port" && [lindex $enable 1] eq "scan_en" && [lindex $enable end] % 2 == 0}
+}
+
 proc scan_flop {cell} {
   regexp {^SDF[HL]x} $cell
 }
@@ -302,6 +312,10 @@ proc source_of {module net} {
       assign { set net $name }
       cell {
         set cell $cell_of($module,$name)
+        if {[scan_out_gate $module $name $cell]} {
+          set net $input_net($module,$name,A)
+          continue
+        }
         if {![pass_through $cell]} {
           return [list cell $name $pin $inverted]
         }

@@ -9,6 +9,7 @@ module sample_port (clk_core, clk_rx, test_mode, scan_en, rst_n, data_in, scan_i
   output scan_out;
   output data_out;
   wire select_func;
+  wire scan_out_gated;
   wire rx_clock;
   wire gated_clock;
   wire [3:0] clock_buffer;
@@ -86,6 +87,7 @@ module sample_port (clk_core, clk_rx, test_mode, scan_en, rst_n, data_in, scan_i
     .SE(scan_en),
     .SI(b_q)
   );
-  HB1xp67_ASAP7_75t_R scan_out_buffer (.A(c_q), .Y(scan_out));
+  AND2x2_ASAP7_75t_R scan_out_gate (.A(c_q), .B(scan_en), .Y(scan_out_gated));
+  HB1xp67_ASAP7_75t_R scan_out_buffer (.A(scan_out_gated), .Y(scan_out));
   assign data_out = b_q;
 endmodule
