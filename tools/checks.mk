@@ -168,4 +168,11 @@ scan-shift-cases:
 	echo "$(SCAN_SAMPLES)/sample_port.v with u_b_reg/SI on low_q"; \
 	code=$$walk; $(call expect_failure,$$folder/chains.log,u_a_reg); \
 	code=$$shift; $(call expect_failure,$$folder/poppy.log,best fit latency 2); \
+	folder=$(SCAN_BUILD)/gate_on_test_mode; \
+	sed 's/scan_out_gate (.A(c_q), .B(scan_en)/scan_out_gate (.A(c_q), .B(test_mode)/' $(SCAN_SAMPLES)/sample_port.v \
+	  > $(SCAN_BUILD)/sample_port_gate_on_test_mode.v; \
+	$(call scan_shift_run,$$folder,-top sample_port -netlist $(SCAN_BUILD)/sample_port_gate_on_test_mode.v \
+	  -chains sample_port $(SCAN_SAMPLES)/sample_port.chains,constraints/cta_port.shift.sdc); \
+	echo "$(SCAN_SAMPLES)/sample_port.v with the scan_out gate on test_mode"; \
+	code=$$walk; $(call expect_failure,$$folder/chains.log,chain reaches scan_out_gate); \
 	[ $$failed -eq 0 ]

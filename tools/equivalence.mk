@@ -108,18 +108,19 @@ $(1)-eqcheck-fault: $$($(1)_EQ)/in/ref.v $$($(1)_EQ)/in/net_fault.v $$($(1)_EQ)/
 endef
 
 # LEVELS
+# No output is taken off: each chain reaches scan_out through a gate with scan_en, which the job holds
+# at 0, so scan_out is 0 in the netlist as in the RTL.
 cta_port_EQ_NETLIST ?= build/cta_port/final/cta_port.v
 cta_port_EQ_CLOCKS = clk_core clk_rx
 cta_port_EQ_BOXES =
-cta_port_EQ_REMOVED = scan_out
+cta_port_EQ_REMOVED =
 cta_port_EQ_FAULT_PORT = crd_valid
 $(eval $(call eqcheck_level,cta_port))
 
 # The partitions stay boxes, and so do the SRAMs, which have no function in their Liberty.
-# scan_out goes whole: bits 8 to 15 leave the top's own chains, and bits 0 to 7 only pass the boxes.
 cta_top_EQ_NETLIST ?= build/cta_top/final/cta_top.v
 cta_top_EQ_CLOCKS = clk_core $(foreach port,0 1 2 3 4 5 6 7,clk_rx$(port))
 cta_top_EQ_BOXES = cta_port
-cta_top_EQ_REMOVED = scan_out
+cta_top_EQ_REMOVED =
 cta_top_EQ_FAULT_PORT = s_axi_bvalid
 $(eval $(call eqcheck_level,cta_top))
