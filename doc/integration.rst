@@ -86,11 +86,15 @@ Test mode and shift
   run through partitions 0 to 7, and chains 8 to 15 through the top's columns
   0 to 7.
 - The chains are stitched by the layout flow, and ``scan_out`` is 0 in the
-  RTL. Only the netlists of the flow carry the chains.
+  RTL. Only the netlists of the flow carry the chains. Each chain reaches
+  its ``scan_out`` through an AND gate with ``scan_en``, so ``scan_out`` is
+  0 whenever ``scan_en`` is 0, in the netlists as in the RTL.
 - The asynchronously cleared flops are not scanned. These are the reset
   synchronizers, the clock-crossing synchronizers and Gray pointers, the
   FIFO empty flags, and the divided-domain flops that drive
-  ``fab_pN_valid`` and the AXI4-Lite ready and valid outputs.
+  ``fab_pN_valid`` and the AXI4-Lite ready and valid outputs. Nor are the
+  two divider flops of ``cta_clock_gen``, which are clocked from an early
+  tap of the ``clk_core`` tree and are bypassed in test mode.
 
 Pins and port timing
 --------------------

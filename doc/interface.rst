@@ -292,7 +292,8 @@ which count from the ``clk_rxN`` pin edge.
      - ``clk_core`` in ``shift``
      - south
      - chains 0 to 7 run through partitions 0 to 7, chains 8 to 15 through
-       the top's columns 0 to 7; ``scan_out`` is 0 in the RTL
+       the top's columns 0 to 7; ``scan_out`` is 0 while ``scan_en``
+       is 0
 
 Fabric word
 ~~~~~~~~~~~

@@ -50,9 +50,36 @@ proc asynchronously_cleared {inst} {
   expr {$pin ne "NULL" && [lindex [driver_of [$pin getNet]] 0] ne "constant"}
 }
 
+# Whether a flop's output reaches a register's clock pin through at most two gates other than clock
+# gates: a clock divider, whose output feeds a clock mux and then the divided tree.
+proc drives_clock_pin {inst} {
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach driver $frontier {
+      foreach iterm [$driver getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          set load_inst [$load getInst]
+          if {[[$load getMTerm] getName] in {CLK clk} && $load_inst ne $inst} {
+            return 1
+          }
+          if {![string match ICG* [[$load_inst getMaster] getName]]} {
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set frontier [lsort -unique $next]
+  }
+  return 0
+}
+
 # Flops that must stay out of the scan chains, with the reason: asynchronously cleared flops, reset
 # synchronizers (from the flop whose data is tied high, through every flop that only delays it),
-# and first stages of a synchronizer (data straight from a register of another clock).
+# first stages of a synchronizer (data straight from a register of another clock), and clock
+# dividers, which are clocked from an early tap of the tree and bypassed in test mode.
 proc scan_exemptions {block clocks} {
   set exempt {}
   set flops [lmap inst [$block getInsts] {
@@ -88,6 +115,8 @@ proc scan_exemptions {block clocks} {
       dict set exempt $name "first synchronizer stage"
     } elseif {[asynchronously_cleared $inst]} {
       dict set exempt $name "asynchronous clear"
+    } elseif {[drives_clock_pin $inst]} {
+      dict set exempt $name "clock divider"
     }
   }
   return $exempt

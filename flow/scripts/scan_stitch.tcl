@@ -97,6 +97,7 @@ if {$enable_term eq "NULL" || [$enable_term getNet] eq "NULL"} {
   utl::error FLW 936 "Scan port scan_en is missing or unconnected."
 }
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
 foreach ports $chain_ports members $chains {
   lassign $ports scan_in scan_out
   set chain [regexp -inline {\d+} $scan_in]
@@ -146,9 +147,16 @@ foreach ports $chain_ports members $chains {
   } elseif {$out_driver eq "" || [string match TIE* [[$out_driver getMaster] getName]]} {
     # Synthesis shares the tie net, named after the port, with constant inputs elsewhere. It keeps
     # those loads under a name of its own, so that the netlist does not drive the port twice.
+    # The port gets a buffer of its own, as every switching port has.
     $out_term disconnect
     $tie_net rename "[regsub -all {[^A-Za-z0-9_]} $scan_out _]_tie"
-    $out_term connect $previous
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    $buffer setLocation [$last_box xMin] [$last_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $out_term connect $port_net
   } else {
     utl::error FLW 933 "$scan_out is driven by [$out_driver getName], neither a buffer nor a tie cell."
   }
