@@ -98,8 +98,11 @@ set_input_delay {*}$half_outside -max 512 $top_chains
 set_input_delay {*}$half_outside -min 0 $top_chains
 
 # RESETS
-set_input_delay {*}$core_outside -max 256 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+# rst_n enters only the core reset synchronizer of cta_clock_gen, which runs with the dividers on an
+# early tap of the clk_core tree (flow/cta_top/route/clock_gen_detach.tcl), so its budget counts from
+# the clk_core pin edge and not from the mean arrival at the registers.
+set_input_delay -clock clk_core -max 256 [get_ports rst_n]
+set_input_delay -clock clk_core -min 0 [get_ports rst_n]
 for {set port 0} {$port < 8} {incr port} {
   set rx_outside [at_mean_arrival clk_rx$port]
   set_input_delay {*}$rx_outside -max 256 [get_ports rst_rx${port}_n]

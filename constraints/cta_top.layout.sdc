@@ -12,3 +12,6 @@
 # functional constraints give them.
 unset_case_analysis [get_ports scan_en]
 set_max_delay 3000 -from [get_ports {scan_en scan_in*}]
+# scan_out leaves the last flop of its chain through a gate that scan_en opens, so it too is a shift
+# path alone, with the same bound.
+set_max_delay 3000 -to [get_ports scan_out*]

@@ -31,6 +31,14 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The clock generator's dividers and the core reset synchronizer that releases them run on an early
+# tap of the clk_core tree, so that the divided clocks, which leave through the dividers and cross trees
+# of their own, reach their registers with clk_core. rst_n reaches only that synchronizer, and its
+# budget counts from the clk_core pin (constraints/cta_top.func.sdc).
+[[timing.offset]]
+name = ["u_clock_gen.u_core_reset_sync.*"]
+reason = "the core reset synchronizer runs on the early clk_core tap of the dividers, which it releases"
+
 [[macro]]
 name = "cta_port"
 lef = "build/cta_port/abstract/cta_port.lef"

@@ -39,7 +39,7 @@ result outline_setting [expr {$die_setting eq [list [$die xMin] [$die yMin] [$di
   "DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"
 
 # UTILIZATION
-# Cells, taps and macros over the core. About 61% was planned, and 58 to 66% is accepted at placement.
+# Cells, taps and macros over the core. 62% was planned, and 58 to 66% is accepted at placement.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {

@@ -8,7 +8,7 @@ set ::column_pitch 79.056         ;# 183 partition grid steps
 set ::column_start 12.312         ;# margin and west pass-through strip
 set ::partition_offset 5.616      ;# partition 13 grid steps in, leaving an 11.664 um channel
 set ::partition_y 3.24
-set ::clock_row 15.12             ;# cta_clock_gen row between partitions and SRAMs
+set ::clock_row 33.75             ;# cta_clock_gen and register slice row between partitions and SRAMs
 set ::bank_gap 1.92               ;# between the stacked banks, keeps their M4 rails apart
 set ::column_gap 0.5              ;# between one column's banks and the next column's header
 

@@ -31,11 +31,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 
 # FLOORPLAN
 # Across, the core holds two pass-through strips of about 12 um and eight 79.056 um columns, 656.1 um
-# or 12,150 sites. Upwards it holds 3.24 um under the partitions, the partition, the 15.12 um
-# cta_clock_gen row, two 84 um banks 1.92 um apart and at least 5.85 um along the north edge, in whole
-# rows. The die is 1.08 um larger on every side.
+# or 12,150 sites. Upwards it holds 3.24 um under the partitions, the partition, the 33.75 um row of
+# cta_clock_gen and the register slices, two 84 um banks 1.92 um apart and at least 5.85 um along the
+# north edge, in whole rows. The die is 1.08 um larger on every side. The row was 15.12 um until the
+# register slices moved into it; at 33.75 um the cells, SRAMs and partitions fill 62% of the core at
+# the floorplan, as planned (65.6% before).
 PARTITION_HEIGHT := $(shell sed -n 's/^ *SIZE .* BY \([0-9.]*\) ;/\1/p' $(PARTITION_VIEWS)/cta_port.lef)
-CORE_TOP := $(shell awk 'BEGIN { printf "%.2f", 1.08 + 0.27 * int((194.13 + $(PARTITION_HEIGHT)) / 0.27 + 0.999) }')
+CORE_TOP := $(shell awk 'BEGIN { printf "%.2f", 1.08 + 0.27 * int((212.76 + $(PARTITION_HEIGHT)) / 0.27 + 0.999) }')
 export DIE_AREA = 0 0 658.26 $(shell awk 'BEGIN { printf "%.2f", $(CORE_TOP) + 1.08 }')
 export CORE_AREA = 1.08 1.08 657.18 $(CORE_TOP)
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl

@@ -55,3 +55,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts $file "CHAIN $chain scan_out scan_out\[$chain\]"
 }
 close $file
+
+# CLOCK GENERATOR
+source [file join [file dirname [info script]] clock_gen_place.tcl]

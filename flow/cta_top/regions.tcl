@@ -43,3 +43,25 @@ set row_bottom [expr {$band_top + [dbu 2.0]}]
 set row_top [expr {[$core yMin] + [dbu [expr {[sram_y] - 2.0}]]}]
 hold_in_region clock_row [list [expr {$middle - [dbu 20.0]}] $row_bottom [expr {$middle + [dbu 20.0]}] $row_top] \
   u_clock_gen.*
+
+# REGISTER SLICES
+# Each port's register slice holds its cfg_* launch and sts_* capture registers, which meet the
+# partition's north pins within the core cycle. It is held in the row between the partition band and
+# the SRAM band, over its own column, so that these wires stay within the column; the AXI side has the
+# half-rate cycle to cross the die. Regions may not overlap, so the two middle columns stop 1 um short
+# of the clock generator's.
+set clock_west [expr {$middle - [dbu 21.0]}]
+set clock_east [expr {$middle + [dbu 21.0]}]
+for {set column 0} {$column < $::column_count} {incr column} {
+  set x_start [dbu [lindex [column_origin $column] 0]]
+  set x_end [expr {$x_start + [dbu $::column_pitch]}]
+  if {$x_start < $clock_east && $x_end > $clock_west} {
+    if {$x_start < $clock_west} {
+      set x_end $clock_west
+    } else {
+      set x_start $clock_east
+    }
+  }
+  hold_in_region slice_$column [list $x_start $row_bottom $x_end $row_top] \
+    [format {u_regs.gen_slice\\\[%d\\\].*} $column]
+}

@@ -13,6 +13,12 @@ export POST_CTS_TCL = $(DESIGN_DIR)/route/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # CTA_SDC, the constraints that the hooks read again, is passed by make with SDC_FILE.
 export HOLD_SLACK_MARGIN = 6
+# Every path from clk_half to clk_qtr registers (about 4,600, the read capture into the gearbox) needs
+# about 100 ps of hold padding: the two trees part after the dividers, about 650 ps before their
+# registers, so 5% OCV on each side comes on top of clk_qtr's 29 ps later mean arrival. With buffers
+# alone hold repair reached its limit at 24,862 buffers and cost 118 ps of setup; the RVT delay cells
+# are freed for it.
+export HOLD_DELAY_CELLS = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 
 # GLOBAL ROUTE
 export MIN_CLK_ROUTING_LAYER = M4

@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] .. sram_clocks_attach.tcl]
+source [file join [file dirname [info script]] clock_gen_attach.tcl]
 source [file join [file dirname [info script]] .. .. scripts route post_cts.tcl]

@@ -7,6 +7,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # REPAIR
+# A level may free delay cells for hold repair (HOLD_DELAY_CELLS), which the platform's dont-use list
+# bars with the rest of its xp67 cells.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
