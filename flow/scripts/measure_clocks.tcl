@@ -47,8 +47,17 @@ say "$design at $corner, $source"
 say "parasitics $parasitics, constraints $::env(MEASURE_SDC)\n"
 
 # CLOCK ARRIVAL BY DOMAIN
-# At the top of a flat design each partition copy is also a scope of its own.
-set found [register_arrivals]
+# At the top of a flat design each partition copy is also a scope of its own. Lines of the targets
+# file that start with 'apart' name registers clocked apart on purpose, which are left out.
+set apart {}
+set targets [open $::env(MEASURE_TARGETS)]
+foreach line [split [read $targets] \n] {
+  if {[lindex $line 0] eq "apart"} {
+    lappend apart [lindex $line 1]
+  }
+}
+close $targets
+set found [register_arrivals $apart]
 set arrivals [dict get $found arrivals]
 set scopes {}
 dict for {clock pins} $arrivals {
@@ -139,7 +148,7 @@ set targets [open $::env(MEASURE_TARGETS)]
 set judged 0
 foreach line [split [read $targets] \n] {
   set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "apart"} continue
   if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]
     || [lindex $line 0] ni {skew insertion partition_skew slvt_share cell_utilization core_utilization}} {
     lappend failures "unreadable target line: $line"

@@ -109,10 +109,11 @@ proc parasitic_gaps {} {
 # CLOCK ARRIVAL AT THE REGISTERS
 # Returns {arrivals {CLOCK {PIN LATENCY ...}} left {REASON COUNT}}. A register's latency is the mean of
 # its early and late arrival from its active clock edge, so that the 5% derates cancel. Macros and
-# dividers are no sinks of the trees, and clock gates are no registers.
+# dividers are no sinks of the trees, and clock gates are no registers. Registers whose instance
+# matches a pattern of APART are clocked apart on purpose and are left out too.
 # Some falling-edge registers are rising-edge flops behind an inverter, so the arrival is read from
 # report_arrival by clock edge, whichever transition the pin then makes.
-proc register_arrivals {} {
+proc register_arrivals {{apart {}}} {
   set edges {}
   foreach clock [all_clocks] {
     foreach {edge option} {^ -rise_clock v -fall_clock} {
@@ -122,9 +123,19 @@ proc register_arrivals {} {
     }
   }
   set arrivals {}
-  set left {macro 0 divider 0 "no clock" 0 "several clocks" 0 "unclear edge" 0}
+  set left {macro 0 divider 0 "clocked apart" 0 "no clock" 0 "several clocks" 0 "unclear edge" 0}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [$pin instance]
+    set listed 0
+    foreach pattern $apart {
+      if {[string match $pattern [get_full_name $cell]]} {
+        set listed 1
+      }
+    }
+    if {$listed} {
+      dict incr left "clocked apart"
+      continue
+    }
     if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_memory]} {
       dict incr left macro
       continue
