@@ -16,26 +16,64 @@ $(eval $(call route_level,cta_top))
 LEVELS = cta_port cta_top
 SIGNOFF_OUT = build/signoff-runs
 
-.PHONY: help test function layout early
+.PHONY: help test function layout early equivalence own-checks signoff
 
 help:
-	@echo "make test       the checks that CI runs (function, layout through placement, early sign-off)"
-	@echo "make function   sign-off lock, design, bench and mutants at both levels"
-	@echo "make layout     both levels through placement, with their floorplan checks"
+	@echo "make test       the checks that CI runs: function and coverage, both levels through detailed"
+	@echo "                routing with their checks, equivalence, early sign-off and the own checks"
+	@echo "make signoff    every level to GDS, the whole sign-off of each and the own scripts"
+	@echo "make function   sign-off lock, design, bench, coverage and mutants at both levels"
+	@echo "make layout     both levels through detailed routing, with their floorplan and routed checks"
 	@echo "make early      early sign-off of each level's placed DEF"
 	@echo "make model      the Murphi models (outside CI)"
 
-test: function layout early
+test: function layout equivalence early own-checks
 
 # FUNCTION
 # Each partial sign-off run gets its own folder, because a run empties the folder it writes.
 function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$$level.function || exit 1; \
 	done
 
 # LAYOUT
-layout: cta_port-ci cta_top-ci
+# Placement with its floorplan and scan checks, then the clock tree, routing and GDS with the routed
+# check (router violations, unrouted nets, slack that signoff/pending does not list).
+layout: cta_port-ci cta_top-ci cta_port-route-check cta_top-route-check
+
+# EQUIVALENCE
+# The last netlist of each level's layout against its RTL, and the partition's with one gate flipped,
+# which has to fail.
+equivalence: cta_port-eqcheck cta_port-eqcheck-fault cta_top-eqcheck
+
+# OWN CHECKS
+# The simulations of tools/checks.mk with their bad inputs, the scan shift through the routed chains
+# of both levels, and the timing scripts' bad inputs.
+own-checks: checks timing-cases
+	$(MAKE) --no-print-directory scan-shift LEVEL=cta_port NETLIST=build/cta_port/final/cta_port.v \
+	  CHAINS=build/cta_port/final/scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift LEVEL=cta_top NETLIST=build/cta_top/final/cta_top.v \
+	  CHAINS=build/cta_top/final/scan_chains.txt PARTITION_NETLIST=build/cta_port/final/cta_port.v \
+	  PARTITION_CHAINS=build/cta_port/final/scan_chains.txt
+
+# SIGN-OFF
+# Every level to GDS, the whole sign-off of each level one after the other, then the own scripts on
+# their results: clock measurement of each routed level, flat timing and clocks across the hierarchy
+# from sign-off's netlists and parasitics, the four-state reset on the final netlists, the divider
+# phase, scan shift and equivalence. Every step runs; make fails at the end if any failed.
+signoff: layout
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || failed="$$failed signoff:$$level"; \
+	done; \
+	for target in cta_port-clocks cta_top-clocks cta_top-flat-timing cta_top-flat-clocks divider-phase own-checks \
+	  equivalence; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory reset-x-netlist \
+	  RESET_X_NETLISTS="build/cta_top/final/cta_top.v build/cta_port/final/cta_port.v" || failed="$$failed reset-x-netlist"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # EARLY SIGN-OFF
 early: build/cta_port/placed.def build/cta_top/placed.def
