@@ -128,14 +128,23 @@ result scan_flops [expr {$scan > 0 && ![llength $unexplained]}] \
 result scan_enable [expr {![llength $unhooked]}] "SE from scan_en [lrange $unhooked 0 4]"
 
 # SCAN CHAINS
-# Each chain is walked back from its scan_out through the scan inputs to its scan_in. Every scan flop
-# lies on exactly one chain, and falling-edge flops come before rising-edge ones.
+# Each chain is walked back from its scan_out, through its gate with scan_en and the scan inputs, to
+# its scan_in. Every scan flop lies on exactly one chain, and falling-edge flops come before
+# rising-edge ones.
 set on_chain {}
 set broken {}
 set lengths {}
 foreach pair $::env(SCAN_PORTS) {
   lassign [split $pair :] scan_in scan_out
   set source [driver_of [[$block findBTerm $scan_out] getNet]]
+  set gate [lindex $source 1]
+  if {[lindex $source 0] ne "cell" || ![string match AND2* [[$gate getMaster] getName]]
+      || [lrange [driver_of [[$gate findITerm B] getNet]] 0 1] ne {port scan_en}} {
+    lappend broken "$scan_out has no AND gate with scan_en"
+    lappend lengths 0
+    continue
+  }
+  set source [driver_of [[$gate findITerm A] getNet]]
   set members {}
   while {[lindex $source 0] eq "cell"} {
     set inst [lindex $source 1]
@@ -148,7 +157,8 @@ foreach pair $::env(SCAN_PORTS) {
     set source [driver_of [[$inst findITerm SI] getNet]]
   }
   if {[lrange $source 0 1] ne [list port $scan_in]} {
-    lappend broken "$scan_out from [lrange $source 0 1]"
+    set from [lindex $source 1]
+    lappend broken "$scan_out from [lindex $source 0] [expr {[lindex $source 0] eq "cell" ? [$from getName] : $from}]"
   }
   set rising 0
   foreach inst $members {
