@@ -46,7 +46,7 @@ $(1)_EQ = $$(EQCHECK_DIR)/$(1)
 $(1)_EQ_LIBS = $$(realpath $$(filter-out $$(CURDIR)/%,$$(shell $$($(1)_FLOW) print-WC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
   | sed -n 's/^[A-Z_]*: //p')))
 
-.PHONY: $(1)-eqcheck $(1)-eqcheck-fault
+.PHONY: $(1)-equivalence $(1)-equivalence-fault
 
 # REFERENCE
 $$($(1)_EQ)/in/ref.v: $$($(1)_RTL) tools/equivalence.mk
@@ -90,7 +90,7 @@ $$($(1)_EQ)/in/net_fault.v: $$($(1)_EQ)/in/net.v tests/cases/flip_gate.py
 
 # CHECKS
 # Only exit 0 passes. A time-out or an undecided proof ends as 2, and fails like a difference.
-$(1)-eqcheck: $$($(1)_EQ)/in/ref.v $$($(1)_EQ)/in/net.v $$($(1)_EQ)/in/stages/ladder.txt
+$(1)-equivalence: $$($(1)_EQ)/in/ref.v $$($(1)_EQ)/in/net.v $$($(1)_EQ)/in/stages/ladder.txt
 	$$(call eqcheck_job,$(1),in/net.v,report) > $$($(1)_EQ)/job.yaml
 	cd $$($(1)_EQ) && $$(EQCHECK) --config job.yaml > run.log 2>&1; status=$$$$?; \
 	  grep -h 'Verdict\|Found difference\|diagnosis' run.log; \
@@ -98,7 +98,7 @@ $(1)-eqcheck: $$($(1)_EQ)/in/ref.v $$($(1)_EQ)/in/net.v $$($(1)_EQ)/in/stages/la
 	  exit $$$$status
 
 # The same job on a netlist with one gate flipped has to end as not equivalent (exit 1).
-$(1)-eqcheck-fault: $$($(1)_EQ)/in/ref.v $$($(1)_EQ)/in/net_fault.v $$($(1)_EQ)/in/stages/ladder.txt
+$(1)-equivalence-fault: $$($(1)_EQ)/in/ref.v $$($(1)_EQ)/in/net_fault.v $$($(1)_EQ)/in/stages/ladder.txt
 	$$(call eqcheck_job,$(1),in/net_fault.v,fault) > $$($(1)_EQ)/job_fault.yaml
 	cd $$($(1)_EQ) && $$(EQCHECK) --config job_fault.yaml > run_fault.log 2>&1; status=$$$$?; \
 	  grep -h 'Verdict\|Found difference\|suspect' run_fault.log; \
