@@ -44,7 +44,7 @@ layout: cta_port-ci cta_top-ci cta_port-route-check cta_top-route-check
 # EQUIVALENCE
 # The last netlist of each level's layout against its RTL, and the partition's with one gate flipped,
 # which has to fail.
-equivalence: cta_port-eqcheck cta_port-eqcheck-fault cta_top-eqcheck
+equivalence: cta_port-equivalence cta_port-equivalence-fault cta_top-equivalence
 
 # OWN CHECKS
 # The simulations of tools/checks.mk with their bad inputs, the scan shift through the routed chains

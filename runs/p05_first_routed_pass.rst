@@ -63,4 +63,4 @@ pass-through repeaters gathered in it (run records of the congestion map
 and of the top's clock tree were not made).
 
 Not done: the top's sign-off run, the clock measurements, flat timing,
-eqcheck of the layout netlists, and a second partition run.
+the equivalence check of the layout netlists, and a second partition run.
