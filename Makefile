@@ -82,14 +82,20 @@ early: build/cta_port/placed.def build/cta_top/placed.def
 	done
 
 # LAYOUT PICTURES
-# Drawn by OpenROAD from the placed DEF, since it can't read the router's database.
+# Drawn by OpenROAD from the placed DEF, or from the routed level's final DEF, since it can't read the
+# router's database.
 define level_picture
-.PHONY: $(1)-picture
+.PHONY: $(1)-picture $(1)-routed-picture
 $(1)-picture: build/$(1)/placed.def
 	mkdir -p build/$(1)/pictures
 	env $$($(1)_SETTINGS) DEF_INPUT=$$(abspath $$<) IMAGE_OUTPUT=$$(abspath build/$(1)/pictures/placed.png) \
 	  IMAGE_RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init flow/scripts/write_picture.tcl > build/$(1)/logs/picture.log 2>&1
+$(1)-routed-picture: build/$(1)/final/$(1).gds
+	mkdir -p build/$(1)/pictures
+	env $$($(1)_SETTINGS) DEF_INPUT=$$(abspath build/$(1)/final/$(1).def) \
+	  IMAGE_OUTPUT=$$(abspath build/$(1)/pictures/routed.png) IMAGE_RESOLUTION=$(2) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init flow/scripts/write_picture.tcl > build/$(1)/logs/routed_picture.log 2>&1
 endef
 $(eval $(call level_picture,cta_port,0.2))
 $(eval $(call level_picture,cta_top,1.0))

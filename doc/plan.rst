@@ -599,6 +599,24 @@ registers, and the insertion targets allow for that. Their difference, 765 −
 SDFHx1 in the table below). We expect hold repair on the core-to-half paths and
 the same loss of setup on the half-to-core and quarter-to-core paths.
 
+As laid out (run t03 in ``runs/``), the tree builder would balance the
+divider flops with every other ``clk_core`` sink, the partitions' registers
+included, whose views carry about 355 ps of their own insertion; the divided
+clocks then came 530 ps after ``clk_core``. The dividers, the core reset
+synchronizer that releases them and the test inputs of both clock muxes are
+therefore taken off ``clk_core`` before the tree is built and joined after
+it: the ``clk_half`` side at the tree's first branch beside
+``cta_clock_gen``, the ``clk_qtr`` side on the clock port's own net, because
+the ``clk_qtr`` tree, which reaches the pass-through registers at both die
+edges, is about 110 ps deeper than the ``clk_half`` tree. Each divider, its
+inverter and its mux are placed together, and the nets between them are kept
+from repair. The two divided trees then reach their registers within 2 ps of
+each other on average, about 150 ps after the top's own ``clk_core``
+registers (placement estimate after the tree). Each of the about 4,600 paths
+from the queues' read capture to the gearbox still needs hold delay for the
+5% OCV on the two trees after they part; the RVT delay cells are freed for
+that repair at the top.
+
 A quarter-to-core path launches 115 ps late and is captured one core cycle
 after its launch edge. After 115 ps clock-to-Q, 33 ps setup, the quarter
 clock's 75 ps uncertainty, 32 ps OCV and 30 ps local skew, about 240 ps is
@@ -680,6 +698,37 @@ came to about 56,600 cells, not 33,000, mostly the 576-bit read capture and
 against the planned 62%. The outline is fixed from these figures at RTL
 freeze.
 
+The register slices then moved into the row between the partition band and
+the SRAM band, over their own columns, and the row grew from 15.12 to
+33.75 um (run t03). The die is 658.26 x 371.52 um with a core of 656.1 x
+369.36 um, and cells, SRAMs and partitions fill 62.2% of it at placement.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 0ed3b52, the last commit that changed ``rtl/``;
+the runs of p05, p06 and t03 called for no RTL change. The outline fixed with
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - ``cta_port``
+     - 67.392 x 156.6
+     - 65.232 x 154.44
+     - 67.9% at the floorplan (68% planned)
+   * - ``cta_top``
+     - 658.26 x 371.52
+     - 656.1 x 369.36
+     - 62.2% at placement (62% planned)
+
+After the freeze an RTL change needs a reason from a report, a review finding
+or a failing test, and the README names it.
+
 - A partition fills the south part of its column. Above it, from west to
   east, sit the header SRAM in orientation MY, the logic channel of about
   29 um, and the two data banks stacked in orientation R0. The SRAM pins are
@@ -688,9 +737,10 @@ freeze.
 - The SRAM input registers are falling-edge ``clk_half`` registers in the
   channel, next to the pins.
 - ``clk_core`` enters at the middle of the south edge. ``cta_clock_gen`` sits
-  in a 14 um row at the middle of the die between the partition band and the
+  in the middle of the 33.75 um row between the partition band and the
   SRAM band, close to both the partitions' north-edge ``clk_core`` pins and
-  the queue managers.
+  the queue managers. The register slices share the row, each over its own
+  column.
 - Each ``clk_rx`` test mux sits inside its partition beside the ``clk_rx``
   pin. The PHY clock then reaches the FIFO through the partition's short
   tree, and the PHY inputs, whose budget counts from the pin edge, keep their
@@ -712,8 +762,10 @@ Layers and power
 
 - Partitions route on M1 to M5. The top routes on M1 to M7, and M6 and M7
   over the partitions belong to the top.
-- The partition grid has M1 rails and M4 and M5 straps, with its supply pins
-  on M5.
+- The partition grid has M1 rails with M2 rails over them, and M4 and M5
+  straps, with its supply pins on M5. The M2 rails give each V1 of the grid
+  an M2 end cap; stacks from M1 straight to M5 broke the deck's V1.S.3 beside
+  the router's own V1 cuts (run p06).
 - The top grid has M6 and M7 straps over the whole die, M5 straps over the
   SRAM band to reach the SRAMs' M4 supply pins, and vias from M6 down to each
   partition's M5 straps.
