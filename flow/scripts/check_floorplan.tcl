@@ -138,13 +138,22 @@ foreach pair $::env(SCAN_PORTS) {
   lassign [split $pair :] scan_in scan_out
   set source [driver_of [[$block findBTerm $scan_out] getNet]]
   set gate [lindex $source 1]
-  if {[lindex $source 0] ne "cell" || ![string match AND2* [[$gate getMaster] getName]]
-      || [lrange [driver_of [[$gate findITerm B] getNet]] 0 1] ne {port scan_en}} {
+  set data_pin ""
+  if {[lindex $source 0] eq "cell" && [string match AND2* [[$gate getMaster] getName]]} {
+    # Timing repair may swap the gate's two inputs.
+    foreach {enable_pin other_pin} {B A A B} {
+      if {[lrange [driver_of [[$gate findITerm $enable_pin] getNet]] 0 1] eq {port scan_en}} {
+        set data_pin $other_pin
+        break
+      }
+    }
+  }
+  if {$data_pin eq ""} {
     lappend broken "$scan_out has no AND gate with scan_en"
     lappend lengths 0
     continue
   }
-  set source [driver_of [[$gate findITerm A] getNet]]
+  set source [driver_of [[$gate findITerm $data_pin] getNet]]
   set members {}
   while {[lindex $source 0] eq "cell"} {
     set inst [lindex $source 1]

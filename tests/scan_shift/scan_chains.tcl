@@ -278,14 +278,21 @@ proc inverting {cell} {
   regexp {^(INV|CKINV)} $cell
 }
 
-# An AND2 gate whose B input is scan_en, not inverted, passes its A input in shift.
+# An AND2 gate with one input on scan_en, not inverted, passes its other input in shift; timing repair
+# may have swapped the two. Returns that other input pin, or "" for any other cell.
 proc scan_out_gate {module name cell} {
   global input_net
-  if {![regexp {^AND2x} $cell] || ![info exists input_net($module,$name,B)]} {
-    return 0
+  if {![regexp {^AND2x} $cell]} {
+    return ""
   }
-  set enable [source_of $module $input_net($module,$name,B)]
-  expr {[lindex $enable 0] eq "port" && [lindex $enable 1] eq "scan_en" && [lindex $enable end] % 2 == 0}
+  foreach {enable_pin data_pin} {B A A B} {
+    if {![info exists input_net($module,$name,$enable_pin)] || ![info exists input_net($module,$name,$data_pin)]} continue
+    set enable [source_of $module $input_net($module,$name,$enable_pin)]
+    if {[lindex $enable 0] eq "port" && [lindex $enable 1] eq "scan_en" && [lindex $enable end] % 2 == 0} {
+      return $data_pin
+    }
+  }
+  return ""
 }
 
 proc scan_flop {cell} {
@@ -312,8 +319,9 @@ proc source_of {module net} {
       assign { set net $name }
       cell {
         set cell $cell_of($module,$name)
-        if {[scan_out_gate $module $name $cell]} {
-          set net $input_net($module,$name,A)
+        set data_pin [scan_out_gate $module $name $cell]
+        if {$data_pin ne ""} {
+          set net $input_net($module,$name,$data_pin)
           continue
         }
         if {![pass_through $cell]} {
@@ -509,6 +517,13 @@ if {![dict exists $expected $top]} {
 
 # COMPARISON
 # The chains that the netlist holds against the chain file, element by element
+
+# An element with its cell cut to the scan flop's kind and edge (SDFH or SDFL) or module name.
+proc cell_kind {element} {
+  lassign $element name cell inverting
+  regexp {^SDF[HL]} $cell cell
+  list $name $cell $inverting
+}
 proc compare_chains {module} {
   global expected
   set netlist_chains {}
@@ -533,9 +548,10 @@ proc compare_chains {module} {
     set netlist_elements [dict get $found elements]
     set file_elements [dict get $chain elements]
     set count [expr {max([llength $netlist_elements], [llength $file_elements])}]
+    # Cells are compared by kind and edge alone, since repair may change a flop's drive or threshold.
     for {set position 0} {$position < $count} {incr position} {
-      set netlist_element [lrange [lindex $netlist_elements $position] 0 2]
-      set file_element [lindex $file_elements $position]
+      set netlist_element [cell_kind [lrange [lindex $netlist_elements $position] 0 2]]
+      set file_element [cell_kind [lindex $file_elements $position]]
       if {$netlist_element ne $file_element} {
         error_in $module "chain $index: element $position is {$netlist_element} in the netlist and {$file_element} in the chain file, of [llength $netlist_elements] and [llength $file_elements] elements"
         break
