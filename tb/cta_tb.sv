@@ -839,6 +839,10 @@ module cta_tb;
 
   // Power-up reset, configuration and link start on every port
   task automatic start_block(bit wide [PORTS]);
+    // A netlist starts from any state, and a flop behind a reset synchronizer that powers up already
+    // asserted gets no clearing edge until rst_n is pulsed below; the design's own assertions wait
+    // for that, as the bench's checks do.
+    $assertoff;
     foreach (partners[p]) begin
       rst_rx_n[p] = 1'b0;
       partners[p].wide = 1'b0;
@@ -861,6 +865,7 @@ module cta_tb;
     rst_n = 1'b0;
     #1;
     monitor_on = 1'b1;
+    $asserton;
     reset_edge = core_edge;
 
     wait_core(16);
