@@ -94,8 +94,10 @@ set_input_delay {*}$core_outside -max 256 [concat [get_ports {test_mode scan_en}
 set_input_delay {*}$core_outside -min 0 [concat [get_ports {test_mode scan_en}] $partition_chains]
 set_output_delay {*}$half_outside -max 512 $top_outputs
 set_output_delay {*}$half_outside -min 0 $top_outputs
-set_input_delay {*}$half_outside -max 512 $top_chains
-set_input_delay {*}$half_outside -min 0 $top_chains
+# The top's chains start on falling-edge clk_half registers, the SRAM input registers that lead them,
+# so their scan inputs count from the falling edge.
+set_input_delay {*}$half_outside -clock_fall -max 512 $top_chains
+set_input_delay {*}$half_outside -clock_fall -min 0 $top_chains
 
 # RESETS
 # rst_n enters only the core reset synchronizer of cta_clock_gen, which runs with the dividers on an

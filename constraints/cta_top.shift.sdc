@@ -36,8 +36,12 @@ set_output_delay {*}$core_outside -max 2000 [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]
 
 # RESETS
-# The resets keep the functional budget, within the one core cycle that bounds them below.
-set_input_delay {*}$core_outside -max 256 [get_ports {rst_n rst_rx*_n}]
+# The resets keep the functional budget, within the one core cycle that bounds them below. rst_n
+# reaches only the core reset synchronizer, which runs on an early tap of clk_core, so its budget
+# counts from the clk_core pin edge, as in the functional mode.
+set_input_delay -clock clk_core -max 256 [get_ports rst_n]
+set_input_delay -clock clk_core -min 0 [get_ports rst_n]
+set_input_delay {*}$core_outside -max 256 [get_ports {rst_rx*_n}]
 
 # The resets assert asynchronously and are released through a synchronizer in every domain they reach,
 # so their release is not held to a hold check. The bound keeps both clock latencies, because the input

@@ -44,3 +44,24 @@ name = "cta_port"
 lef = "build/cta_port/abstract/cta_port.lef"
 gds = "build/cta_port/final/cta_port.gds"
 lib = { slow = "build/cta_port/abstract/cta_port_SS.lib", typical = "build/cta_port/abstract/cta_port_TT.lib", fast = "build/cta_port/abstract/cta_port_FF.lib" }
+
+# CROSSINGS
+# The partitions take unrelated clocks, so their own crossings are judged in signoff/cta_port.toml;
+# here only the resets that enter the top's synchronizers or the partitions' reset pins are listed.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_gen.u_core_reset_sync.first_stage", "u_clock_gen.u_core_reset_sync.rst_sync_n"]
+reason = "the block reset asserts asynchronously and is released through the core reset synchronizer of cta_clock_gen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx*_n"]
+to = ["u_port*.rst_rx_n"]
+reason = "each PHY reset goes straight to its partition's rst_rx_n pin, which asserts asynchronously and is released through the partition's reset synchronizers in both of its domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_gen.port_reset_delay[3]"]
+to = ["u_port*.rst_n"]
+reason = "the port reset, released on clk_core after the divided domains, enters each partition's rst_n pin, which the partition releases through a synchronizer in each of its domains"
