@@ -47,4 +47,5 @@ set_input_delay {*}$core_outside -max 256 [get_ports {rst_rx*_n}]
 # so their release is not held to a hold check. The bound keeps both clock latencies, because the input
 # delay counts from the mean register clock arrival; it then holds budget and wire to one core cycle.
 set_max_delay 640 -from [get_ports {rst_n rst_rx*_n}]
+# Asynchronous assertion, synchronized release: no hold check on the reset ports.
 set_false_path -hold -from [get_ports {rst_n rst_rx*_n}]

@@ -20,9 +20,10 @@ the bench assertions (credit return within 12 core cycles among them) hold in
 every run, and both Murphi models pass. The floorplan check and the early
 sign-off run passed on the first placed top (run t01), placed timing at SS is
 within 5% of every period at both levels (runs p02 and t01), and the top's
-congestion map is run t02. Items marked planned wait for the routed levels:
-flat timing across the hierarchy (R5), the netlist listing of asynchronously
-cleared flops (R6, C1) and the top's IR check (C6).
+congestion map is run t02, and t03 with the routed partition's views. Flat
+timing across the hierarchy (R5) is run t04. The top's IR check (C6) was run
+in t04 and misses its 2% (3.5%), and the netlist listing of asynchronously
+cleared flops (R6, C1) was not made.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +91,8 @@ cleared flops (R6, C1) and the top's IR check (C6).
      - Each ``clk_rx`` test mux sits in ``cta_port`` beside its ``clk_rx``
        pin, and ``test_mode`` is a partition pin.
      - flat timing at FF and SS from ``phy_*`` into the FIFO on ports 0, 3
-       and 7, with each port's ``clk_rx`` latency (planned with the routed
-       levels)
+       and 7, with each port's ``clk_rx`` latency (run t04: hold +54.9 ps at
+       SS and +32.7 ps at FF, setup +51.8 ps at SS)
    * - R6
      - ``rst_rxN_n`` alone asserted the two thousand flops of the aligner
        and flit buffer asynchronously. They see the edge tens of picoseconds
@@ -144,6 +145,8 @@ cleared flops (R6, C1) and the top's IR check (C6).
      - Global route decides whether part of the bus moves to M6 over the
        SRAM band.
      - the top's global-route congestion map, kept with its run record
+       (t02 with stand-in views, t03 with the routed partition's: M6 over
+       the partition band 58.5% used, the bus stays there)
    * - R11
      - The plan counted 5 core cycles from the fabric handshake to
        ``crd_*``, and its registers give 6 to 7.

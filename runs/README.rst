@@ -87,3 +87,58 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - n/a
      - as t01
      - `t02 <t02_top_congestion.rst>`_
+   * - p05
+     - both
+     - 8c05dc7
+     - GDS; the partition's first whole sign-off run
+     - partition -451.2 (SS, scan enables); top -675 (SS)
+     - n/a
+     - partition +25.3, top +1.86
+     - top 1,165 gcell edges
+     - 0 (router); 44 V1.S.3 (deck)
+     - partition 7,924
+     - `p05 <p05_first_routed_pass.rst>`_
+   * - p06
+     - ``cta_port``
+     - ae39be4
+     - sign-off runs 2 and 3, extracted
+     - +20.3 (func SS)
+     - 0
+     - +2.5 (shift FF)
+     - none
+     - 0
+     - 7,930
+     - `p06 <p06_partition_signoff.rst>`_
+   * - p07
+     - ``cta_port``
+     - 7f107ce
+     - sign-off run 4, recorded
+     - +16.8 (func SS)
+     - 0
+     - -5.4 (shift FF)
+     - none
+     - 0
+     - 7,970
+     - `p07 <p07_partition_record.rst>`_
+   * - t03
+     - ``cta_top``
+     - 347edd4
+     - detailed route, extracted (routed check)
+     - -7.1 (SS), +120.4 (FF)
+     - see record
+     - +27.2 (SS), +5.1 (FF)
+     - 711 gcell edges at placement's global route, 372 in the flow
+     - 0
+     - 21,292 of own cells (t04)
+     - `t03 <t03_top_clocking.rst>`_
+   * - t04
+     - ``cta_top``
+     - 3d904b6
+     - sign-off run 1 and flat timing
+     - -1.38 ns (shift SS); flat -217.4 (func SS)
+     - see record
+     - -25 (shift FF)
+     - n/a
+     - 0 (502 of 2,508 windows)
+     - 21,292
+     - `t04 <t04_top_signoff.rst>`_

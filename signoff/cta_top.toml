@@ -36,8 +36,8 @@ model = ["tb/models/fakeram_256x64.sv"]
 # of their own, reach their registers with clk_core. rst_n reaches only that synchronizer, and its
 # budget counts from the clk_core pin (constraints/cta_top.func.sdc).
 [[timing.offset]]
-name = ["u_clock_gen.u_core_reset_sync.*"]
-reason = "the core reset synchronizer runs on the early clk_core tap of the dividers, which it releases"
+name = ["u_clock_gen.u_core_reset_sync.*", "u_clock_gen.half_divider*", "u_clock_gen.quarter_divider*"]
+reason = "the dividers and the core reset synchronizer that releases them run on early taps of clk_core, so that the divided clocks reach their registers with clk_core"
 
 [[macro]]
 name = "cta_port"
@@ -48,6 +48,8 @@ lib = { slow = "build/cta_port/abstract/cta_port_SS.lib", typical = "build/cta_p
 # CROSSINGS
 # The partitions take unrelated clocks, so their own crossings are judged in signoff/cta_port.toml;
 # here only the resets that enter the top's synchronizers or the partitions' reset pins are listed.
+# A partition pin is no flip-flop, so the two resets into partitions stand as "other", on their reason:
+# the partition's own run judges the synchronizers behind those pins as resets.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -55,13 +57,19 @@ to = ["u_clock_gen.u_core_reset_sync.first_stage", "u_clock_gen.u_core_reset_syn
 reason = "the block reset asserts asynchronously and is released through the core reset synchronizer of cta_clock_gen"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_rx*_n"]
 to = ["u_port*.rst_rx_n"]
 reason = "each PHY reset goes straight to its partition's rst_rx_n pin, which asserts asynchronously and is released through the partition's reset synchronizers in both of its domains"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["u_clock_gen.port_reset_delay[3]"]
 to = ["u_port*.rst_n"]
 reason = "the port reset, released on clk_core after the divided domains, enters each partition's rst_n pin, which the partition releases through a synchronizer in each of its domains"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "address bits 1:0 are the byte offset and every write is a whole word, so s_axi_wstrb is ignored (doc/interface.rst, AXI4-Lite); the registers' fields use s_axi_wdata bits 15:0 alone"
