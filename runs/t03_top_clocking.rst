@@ -58,6 +58,15 @@ ends (AXI register inputs in ``u_regs``), +120.4 ps at FF; hold +27.2 ps at
 SS and +5.1 ps at FF. The routed top netlist is equivalent to the RTL
 (``make cta_top-equivalence``: 12,667 of 12,667 points, 145 s).
 
+Run 6 (flow of 7f107ce), after the top's first sign-off run widened the M5
+straps to 0.216 um every 5.4 um: 0 router violations, setup -15.7 ps at SS
+on 4 ends (the same AXI register inputs), +144.0 ps at FF; hold +27.3 ps
+(SS) and +6.7 ps (FF). Laid out again at ccdc332 from the same inputs, it
+gave the same four figures, so the flow repeats exactly on this machine.
+Two trials on top of it were taken back: M6 straps every 5.4 um over the
+SRAMs (global route overflowed, GRT-0232) and a buffer at the ``clk_qtr``
+tap (1,157 faults left after detailed route).
+
 Congestion (design review R10)
 ------------------------------
 
