@@ -107,5 +107,32 @@ The fullest M6 gcell column over the partition band is at 72.7%. The
 pass-through bus therefore stays on M6 over the partition band, as t02
 found with stand-in views; nothing moves over the SRAM band.
 
-Not measured here: the clock figures on the routed top (see the sign-off
-run and the clock measurement in the README).
+Clocks of run 6, routed (``make cta_top-clocks``: the top's database with
+its extracted SPEF, one corner a session; the early-tap registers left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS min / mean / max (ps)
+     - SS skew
+     - FF max (ps)
+   * - ``clk_core`` (top's own)
+     - 6
+     - 638 / 647 / 652
+     - 13
+     - 365
+   * - ``clk_half``
+     - 11,515
+     - 804 / 825 / 875
+     - 72
+     - 478
+   * - ``clk_qtr``
+     - 7,338
+     - 771 / 797 / 835
+     - 64
+     - 457
+
+Skew meets 120 ps; insertion misses 650 and 765 ps at SS (met at FF). The
+top has 186,842 cells, 7.8% SLVT, and 65.0% of its core is filled.
