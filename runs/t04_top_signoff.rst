@@ -91,3 +91,14 @@ Flat timing finds what the partition's views hide: the ``qw_*`` and
 ``crd_*`` outputs leave the partitions about 200 ps later at SS than the views
 told the top, which had met them. This is open. R5's concern is met: the PHY
 inputs hold with 33 ps or more at FF.
+
+Clocks across the hierarchy
+---------------------------
+
+``make cta_top-flat-clocks-SS`` on the same flat netlists and parasitics
+(early-tap registers left out): ``clk_core`` reaches 94,062 registers from
+648 to 764 ps (skew 116.6 ps against 120 ps), each partition copy within
+27.6 ps (against 60 ps); ``clk_half`` 794 to 850 ps (56.6 ps), ``clk_qtr``
+775 to 835 ps (59.1 ps); each ``clk_rxN`` 276 to 283 ps (6.7 ps). Skew meets
+its targets; insertion misses 650 ps (``clk_core``) and 765 ps (divided
+clocks) at SS. The FF session and flat timing in shift mode were not run.
