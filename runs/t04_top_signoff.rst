@@ -102,3 +102,11 @@ Clocks across the hierarchy
 775 to 835 ps (59.1 ps); each ``clk_rxN`` 276 to 283 ps (6.7 ps). Skew meets
 its targets; insertion misses 650 ps (``clk_core``) and 765 ps (divided
 clocks) at SS. The FF session and flat timing in shift mode were not run.
+
+Flat timing in shift mode (``make cta_top-flat-timing-shift-SS`` and
+``-FF``): setup -1,464.7 ps at SS (5,491 ends) and -595.9 ps at FF, from
+``scan_en`` as in the sign-off run; hold -66.7 ps at SS (917 ends) and
+-55.7 ps at FF (2,267 ends), all at outputs (``pt_out``, ``fab_pN_data``),
+whose 0 ps minimum output delay counts from the mean ``clk_core`` arrival
+while their registers, on the divided trees through the test muxes, are
+clocked earlier. Open, under ``cta_top:slack``.
