@@ -54,7 +54,8 @@ t04: the top's first whole sign-off run, and flat timing
      - 24 unread AXI inputs; 18 reset crossings without an entry
      - listed with reasons in ``signoff/cta_top.toml``; the partial run then
        refused scheme ``reset`` into partition pins (no flip-flop), so those
-       two stand as ``other``
+       two stand as ``other``; ``--only structure,crossings`` on the layout
+       of 7f107ce then passed both
    * - exceptions
      - one false path of the shift constraints had no comment of its own
      - comment added
