@@ -31,7 +31,10 @@ set worst {}
 set total {}
 set failing {}
 foreach path [find_timing_paths -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e6] {
-  set clock [get_name [get_property $path endpoint_clock]]
+  # Paths that only a set_max_delay bounds (the scan ports in the layout's constraints) end on no
+  # clock, and count under their path group.
+  set end_clock [get_property $path endpoint_clock]
+  set clock [expr {$end_clock eq "" ? [$path path_group_name] : [get_name $end_clock]}]
   set slack [get_property $path slack]
   if {![dict exists $worst $clock]} {
     dict set worst $clock $slack
