@@ -46,3 +46,8 @@ uncertainty_ns = [0.008, 0.020]
 
 [power]
 corner = "SS"
+
+# The outline fixed at RTL freeze: 67.392 x 156.6 um, from the starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 10553.6

@@ -104,3 +104,8 @@ macro_mw.fakeram_256x64 = 3.0
 [[goal]]
 figure = "bench_sustained_gbps"
 min = 199.9
+
+# The outline fixed at RTL freeze: 658.26 x 371.52 um, from the starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 244557.0
