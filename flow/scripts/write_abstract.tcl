@@ -24,6 +24,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # The timer sees the extracted wires only once they are read back as SPEF. Without them the views
+  # left out the clock tree's wires, and the outputs' clock-to-output came out 150 ps short at SS.
+  write_spef $::env(ABSTRACT_OUTPUT)/$::env(DESIGN_NAME)_$corner.spef
+  read_spef $::env(ABSTRACT_OUTPUT)/$::env(DESIGN_NAME)_$corner.spef
 } else {
   estimate_parasitics -placement
   set_clock_latency -source 0 [all_clocks]
