@@ -81,6 +81,13 @@ set_input_delay {*}$half_outside -min 0 $axi_inputs
 set_output_delay {*}$half_outside -max 640 $axi_outputs
 set_output_delay {*}$half_outside -min 0 $axi_outputs
 
+# READ CAPTURE TO GEARBOX
+# The queue managers' read capture (candidate_*) loads only on the clk_half edges that fall between
+# clk_qtr edges, on the enable high_read_done of the quarter phase, so the gearboxes never sample it on
+# the edge it changes on. Its hold check is therefore moved to the next clk_half edge. The assertion
+# read_capture_between_quarter_edges in rtl/cta_top.sv checks this enable in every bench run.
+set_multicycle_path -hold -start 1 -from [get_cells u_queue*.candidate_*] -to [get_clocks clk_qtr]
+
 # DIVIDER PHASE AND TEST
 # Chains 0 to 7 start and end on clk_core flops of the partitions. The top's own chains 8 to 15 start
 # and end on clk_half flops, because nearly all of the top's scan flops run on the divided clocks.

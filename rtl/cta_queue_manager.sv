@@ -270,10 +270,15 @@ module cta_queue_manager (
 
   // READ CAPTURE
   // The macros drive new read data after every access, writes included, so each read is
-  // captured on the clk_half edge that follows it.
-  logic       low_read_done;
-  logic       high_read_done;
-  logic [8:0] low_tag;
+  // captured on the clk_half edge that follows it. The low half's edge is a clk_qtr edge,
+  // so the low half waits in low_capture and moves to the outputs with the high half. The
+  // outputs then change only on the clk_half edges between clk_qtr edges, and the gearbox
+  // never samples them on the edge they change on.
+  logic         low_read_done;
+  logic         high_read_done;
+  logic [8:0]   low_tag;
+  logic [255:0] low_capture;
+  logic [63:0]  desc_capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,13 +294,16 @@ module cta_queue_manager (
     end
   end
 
+  // low_capture loads on every edge: it is read on the edge after a low read only.
   always_ff @(posedge clk) begin
+    low_capture <= bank0_read_data;
+    desc_capture <= header_read_data;
     if (low_read_done) begin
-      candidate_low <= bank0_read_data;
-      candidate_desc <= header_read_data;
       low_tag <= read_tag;
     end
     if (high_read_done) begin
+      candidate_low <= low_capture;
+      candidate_desc <= desc_capture;
       candidate_high <= bank1_read_data;
       candidate_tag <= low_tag;
     end

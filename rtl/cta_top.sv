@@ -857,4 +857,12 @@ module cta_top (
     .pt_out (pt_out)
   );
 
+  // ASSERTIONS
+  // The read capture changes only between clk_qtr edges, which the constraints' multicycle hold from
+  // the queue managers to the gearboxes rests on. Sampled on the falling core edge, clk_qtr is 1 for
+  // the first time after the core edge on which it rose.
+  read_capture_between_quarter_edges : assert property (@(negedge clk_core) disable iff (qtr_rst_n !== 1'b1)
+    clk_qtr && !$past(clk_qtr) |-> $stable({candidate_valid, candidate_tag, candidate_low, candidate_high, candidate_desc}))
+    else $error("read capture changed on a clk_qtr edge");
+
 endmodule
