@@ -6,7 +6,7 @@ define route_level
 $(1)_ROUTE_BUILD ?= build/$(1)_route
 $(1)_ROUTE_CONFIG := flow/$(1)/route/config.mk
 $(1)_ROUTE_RESULTS = $$($(1)_ROUTE_BUILD)/results
-$(1)_ROUTE_INPUTS = $$($(1)_ROUTE_CONFIG) $$(wildcard flow/$(1)/route/*.tcl flow/scripts/route/*.tcl)
+$(1)_ROUTE_INPUTS = $$($(1)_ROUTE_CONFIG) $$(wildcard flow/$(1)/route/*.tcl flow/scripts/route/*.tcl) constraints/$(1).shift.sdc
 
 # The tree builder of laypnr spends skew on timing unless its own -max_skew bounds it. Its arguments
 # replace the flow's, so the flow's own are repeated.
