@@ -4,12 +4,12 @@
 # files); sign-off reads the functional file alone, where it holds scan_en at 0, and the shift file.
 #
 # scan_en, which the functional constraints hold at 0, is freed in the layout, so that it and scan_in
-# get buffer trees and hold repair at the scan enables and scan inputs. Their setup matters only in
-# shift, at 5 ns with 40% of the cycle for the tester, where the shift mode times it. Held to the
-# functional clocks they fail for no reason: scan_en into the clk_rx registers under the PHY crossing
-# bound, and chains that start on falling-edge registers half a cycle after the scan_in edge. Here
-# they are bounded by the shift budget (5,000 ps less 2,000 ps), and their hold checks stay as the
-# functional constraints give them.
+# get buffer trees and hold repair at the scan enables and scan inputs. Held to the functional clocks
+# they fail for no reason: scan_en into the clk_rx registers under the PHY crossing bound, and chains
+# that start on falling-edge registers half a cycle after the scan_in edge. Here they are bounded by
+# the shift budget (5,000 ps less 2,000 ps), and their hold checks stay as the functional constraints
+# give them. The shift mode holds scan_en at 1, so this bound is where its change between shift and
+# capture is timed: the tester changes scan_en with clk_core stopped, 3 ns before the next edge.
 unset_case_analysis [get_ports scan_en]
 set_max_delay 3000 -from [get_ports {scan_en scan_in*}]
 # scan_out leaves the last flop of its chain through a gate that scan_en opens, so it too is a shift

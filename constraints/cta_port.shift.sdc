@@ -7,9 +7,11 @@ set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # MODE
-# Scan shift: the clk_rx test mux passes clk_core. scan_en is left free, so that shift and capture
-# paths are both timed.
+# Scan shift: the clk_rx test mux passes clk_core.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is static through shift. The tester changes it only with clk_core stopped and gives it 3 ns
+# before the next clock edge, the bound to which the layout holds it (cta_port.layout.sdc).
+set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -27,7 +29,7 @@ set core_outside [at_mean_arrival clk_core]
 
 # PORTS
 # 40% of the shift cycle in and out.
-set data_inputs [get_ports {phy_valid phy_data[*] phase_* cfg_* qf_* scan_en scan_in}]
+set data_inputs [get_ports {phy_valid phy_data[*] phase_* cfg_* qf_* scan_in}]
 set_input_delay {*}$core_outside -max 2000 $data_inputs
 set_input_delay {*}$core_outside -min 0 $data_inputs
 set_output_delay {*}$core_outside -max 2000 [all_outputs]

@@ -8,9 +8,11 @@ set_clock_uncertainty -setup 20 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # MODE
-# In scan shift every test mux passes clk_core. scan_en is left free, so that shift and capture paths
-# are both timed.
+# In scan shift every test mux passes clk_core.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is static through shift. The tester changes it only with clk_core stopped and gives it 3 ns
+# before the next clock edge, the bound to which the layout holds it (cta_top.layout.sdc).
+set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -49,3 +51,11 @@ set_input_delay {*}$core_outside -max 256 [get_ports {rst_rx*_n}]
 set_max_delay 640 -from [get_ports {rst_n rst_rx*_n}]
 # Asynchronous assertion, synchronized release: no hold check on the reset ports.
 set_false_path -hold -from [get_ports {rst_n rst_rx*_n}]
+
+# The core reset synchronizer, on an early tap of clk_core, releases the divided clocks' reset
+# synchronizers and clears the port reset delay. The synchronizers are built for a release at any time,
+# and the port reset delay has all its inputs at 0 when the release comes (assertion
+# port_delay_released_at_zero in rtl/cta_clock_gen.sv), so it stays at 0 whichever edge takes it.
+# Their removal checks are left out; recovery stays timed.
+set_false_path -hold -from [get_cells u_clock_gen.u_core_reset_sync.rst_sync_n*] \
+  -to [get_cells {u_clock_gen.u_half_reset_sync.* u_clock_gen.u_qtr_reset_sync.* u_clock_gen.port_reset_delay*}]

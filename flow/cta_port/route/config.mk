@@ -9,7 +9,9 @@ export CLOCK_SKEW_LIMIT = 50
 export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/route/clock_wires.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/route/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# CTA_SDC, the constraints that the hooks read again, is passed by make with SDC_FILE.
+# CTA_SDC, the constraints that the hooks read again, is passed by make with SDC_FILE. The hook after
+# the tree also repairs hold against the shift constraints.
+export CTA_SHIFT_SDC = $(abspath $(DESIGN_DIR)/../../constraints/$(DESIGN_NAME).shift.sdc)
 
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone.
 export HOLD_SLACK_MARGIN = 6

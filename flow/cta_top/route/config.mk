@@ -11,7 +11,9 @@ export CLOCK_SKEW_LIMIT = 60
 export PRE_CTS_TCL = $(DESIGN_DIR)/route/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/route/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# CTA_SDC, the constraints that the hooks read again, is passed by make with SDC_FILE.
+# CTA_SDC, the constraints that the hooks read again, is passed by make with SDC_FILE. The hook after
+# the tree also repairs hold against the shift constraints.
+export CTA_SHIFT_SDC = $(abspath $(DESIGN_DIR)/../../constraints/$(DESIGN_NAME).shift.sdc)
 export HOLD_SLACK_MARGIN = 6
 # Every path from clk_half to clk_qtr registers (about 4,600, the read capture into the gearbox) needs
 # about 100 ps of hold padding: the two trees part after the dividers, about 650 ps before their

@@ -2,7 +2,19 @@
 # The SDC is read again with the tree in place, so that the port delays follow the registers' mean
 # clock arrival. The flow no longer knows the SDC by then, so its path comes under a name of our own.
 set ::clock_tree_built 1
-read_sdc $::env(CTA_SDC)
+read_sdc -mode func $::env(CTA_SDC)
+
+# SHIFT MODE
+# Hold is repaired in the shift mode too, timed beside the functional one: there the clk_rx registers
+# and the divided domains shift on clk_core through the test muxes, so paths that the functional
+# constraints leave without a hold check (the FIFO pointers into their synchronizers) get one.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift $::env(CTA_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
