@@ -124,6 +124,14 @@ for {set port 0} {$port < 8} {incr port} {
 set_max_delay 640 -from [get_ports {rst_n rst_rx*_n}]
 set_false_path -hold -from [get_ports {rst_n rst_rx*_n}]
 
+# The core reset synchronizer, on an early tap of clk_core, releases the divided clocks' reset
+# synchronizers and clears the port reset delay. The synchronizers are built for a release at any time,
+# and the port reset delay has all its inputs at 0 when the release comes (assertion
+# port_delay_released_at_zero in rtl/cta_clock_gen.sv), so it stays at 0 whichever edge takes it.
+# Their removal checks are left out; recovery stays timed.
+set_false_path -hold -from [get_cells u_clock_gen.u_core_reset_sync.rst_sync_n*] \
+  -to [get_cells {u_clock_gen.u_half_reset_sync.* u_clock_gen.u_qtr_reset_sync.* u_clock_gen.port_reset_delay*}]
+
 # PHY CROSSINGS
 # The port reset from cta_clock_gen is released on clk_core and enters each partition's clk_rx reset
 # synchronizer, which retimes it. Its wire is bounded to a core cycle, and its release is not held to

@@ -95,4 +95,11 @@ module cta_clock_gen (
 
   assign port_rst_n = port_reset_delay[3];
 
+  // ASSERTIONS
+  // The port reset delay sees core_rst_n release with all its inputs at 0, so it stays at 0 whichever
+  // edge takes the release. The constraints leave its removal check out on this ground.
+  port_delay_released_at_zero : assert property (@(posedge clk_core)
+    !core_rst_n || !$past(core_rst_n) |-> port_reset_delay == '0 && !qtr_rst_n)
+    else $error("port reset delay released with a 1 at its inputs");
+
 endmodule
