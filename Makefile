@@ -11,6 +11,8 @@ $(eval $(call route_level,cta_top))
 -include tools/equivalence.mk
 -include tools/checks.mk
 -include tools/timing.mk
+-include tools/cells.mk
+-include tools/handoff.mk
 -include model/model.mk
 
 LEVELS = cta_port cta_top
