@@ -179,3 +179,98 @@ timing-cases:
 	  grep -q "$$text" $(TIMING_BUILD)/cases/tight_targets.out || { echo "FAIL: no '$$text'"; exit 1; }; \
 	done
 	@echo "pass: the partition's clocks fail limits cut below its figures"
+
+# CLOCK PAIRS
+# Paths between the synchronous clocks across the hierarchy, grouped by unit, one session a corner. The
+# group target needs a finished report of each corner of CLOCK_PAIRS_CORNERS, copies them to the
+# subject's record folder, if it has one, and fails unless each of them passed.
+CLOCK_PAIRS_BUILD ?= $(TIMING_BUILD)/clock_pairs
+CLOCK_PAIRS_CORNERS = SS FF
+CLOCK_PAIRS_SUBJECTS = cta_top two_level
+cta_top_PAIRS ?= flow/timing/cta_top.pairs
+cta_top_PAIRS_SDC ?= $(cta_top_FLAT_func_SDC)
+cta_top_PAIRS_RECORD ?= runs/clock_pairs
+two_level_PAIRS ?= tests/cases/clock_pairs/small.pairs
+two_level_PAIRS_SDC ?= $(two_level_FLAT_func_SDC)
+two_level_PAIRS_RECORD ?=
+
+# $(1) is the subject and $(2) the corner.
+define clock_pairs_session
+.PHONY: $(1)-clock-pairs-$(2)
+$(1)-clock-pairs-$(2): $$($(1)_FLAT_INPUTS)
+	mkdir -p $$(CLOCK_PAIRS_BUILD)
+	@echo "clock_pairs.tcl $(1) $(2)"
+	@$$(call flat_design,$(1),$(2),PAIRS) PAIRS_SDC=$$($(1)_PAIRS_SDC) PAIRS_CLOCKS="$$($(1)_FLAT_func_CLASS_CLOCKS)" \
+	  PAIRS_GROUPS=$$($(1)_PAIRS) PAIRS_TARGET=$$(or $$(CLOCK_PAIRS_TARGET),$$@) \
+	  PAIRS_COMMIT="$$$$(git rev-parse --short HEAD 2>/dev/null)$$$$(git status --porcelain -- $$($(1)_PAIRS_SDC) $$($(1)_PAIRS) \
+	  flow/scripts/clock_pairs.tcl 2>/dev/null | grep -q . && echo ' with local changes to the constraints, groups or script')" \
+	  PAIRS_OUTPUT=$$(CLOCK_PAIRS_BUILD)/$(1)_$(2).rpt \
+	  $$(TIMING_LAYPNR) flow/scripts/clock_pairs.tcl > $$(CLOCK_PAIRS_BUILD)/$(1)_$(2).log 2>&1; \
+	status=$$$$?; sed -n '/^Clock pairs/,/^$$$$/p;/^FAIL/,$$$$p;/^PASS/p' $$(CLOCK_PAIRS_BUILD)/$(1)_$(2).rpt 2>/dev/null; \
+	[ $$$$status = 0 ] || { grep -E '^(Error|\[ERROR)' $$(CLOCK_PAIRS_BUILD)/$(1)_$(2).log | tail -3; exit 1; }
+endef
+
+$(foreach subject,$(CLOCK_PAIRS_SUBJECTS),$(foreach corner,$(TIMING_CORNERS),\
+  $(eval $(call clock_pairs_session,$(subject),$(corner)))))
+
+.PHONY: $(addsuffix -clock-pairs,$(CLOCK_PAIRS_SUBJECTS))
+$(addsuffix -clock-pairs,$(CLOCK_PAIRS_SUBJECTS)): %-clock-pairs:
+	rm -f $(foreach corner,$(sort $(CLOCK_PAIRS_CORNERS) $(TIMING_CORNERS)),$(CLOCK_PAIRS_BUILD)/$*_$(corner).rpt)
+	-@$(MAKE) --no-print-directory -k -j1 CLOCK_PAIRS_TARGET=$@ $(foreach corner,$(TIMING_CORNERS),$*-clock-pairs-$(corner))
+	@finished=1; passed=1; \
+	for corner in $(CLOCK_PAIRS_CORNERS); do \
+	  report=$(CLOCK_PAIRS_BUILD)/$*_$$corner.rpt; \
+	  if [ ! -f $$report ]; then echo "FAIL: no clock pairs report of $* at $$corner"; finished=0; \
+	  elif ! grep -qE '^(PASS$$|FAIL: )' $$report; then echo "FAIL: the clock pairs session of $* at $$corner did not finish"; finished=0; \
+	  elif [ "$$(tail -1 $$report)" != PASS ]; then echo "FAIL: the clock pairs report of $* at $$corner did not pass"; passed=0; fi; \
+	done; \
+	[ $$finished = 1 ] || exit 1; \
+	if [ -n "$($*_PAIRS_RECORD)" ]; then \
+	  mkdir -p $($*_PAIRS_RECORD); \
+	  for corner in $(CLOCK_PAIRS_CORNERS); do cp $(CLOCK_PAIRS_BUILD)/$*_$$corner.rpt $($*_PAIRS_RECORD)/; done; \
+	  echo "reports of $(CLOCK_PAIRS_CORNERS) copied to $($*_PAIRS_RECORD)"; \
+	fi; \
+	[ $$passed = 1 ]
+
+# BAD INPUTS OF THE CLOCK PAIRS
+# On the small two-level case. Each bad input has to fail with its own message, and the documented
+# multicycle has to pass and be named.
+CLOCK_PAIRS_CASES = $(CLOCK_PAIRS_BUILD)/cases
+CLOCK_PAIRS_CASE = $(MAKE) --no-print-directory TIMING_BUILD=$(CLOCK_PAIRS_CASES) \
+  CLOCK_PAIRS_BUILD=$(CLOCK_PAIRS_CASES)/clock_pairs
+
+# $(1) is the case, $(2) the make arguments and $(3) the message it has to fail with.
+define clock_pairs_bad_input
+	@if $(CLOCK_PAIRS_CASE) $(2) > $(CLOCK_PAIRS_CASES)/$(1).out 2>&1; then \
+	  echo "FAIL: the clock pairs case $(1) passed"; exit 1; fi
+	@grep -qF "$(strip $(3))" $(CLOCK_PAIRS_CASES)/$(1).out \
+	  || { echo "FAIL: the clock pairs case $(1) failed for another reason"; tail -5 $(CLOCK_PAIRS_CASES)/$(1).out; exit 1; }
+	@echo "pass: the clock pairs case $(1) fails with '$(strip $(3))'"
+endef
+
+.PHONY: clock-pairs-cases
+clock-pairs-cases:
+	mkdir -p $(CLOCK_PAIRS_CASES)
+	@$(CLOCK_PAIRS_CASE) two_level-clock-pairs-SS two_level_PAIRS_SDC=tests/cases/clock_pairs/documented.sdc \
+	  > $(CLOCK_PAIRS_CASES)/documented.out 2>&1 \
+	  || { echo "FAIL: the documented multicycle of the clock pairs cases failed"; tail -5 $(CLOCK_PAIRS_CASES)/documented.out; exit 1; }
+	@grep -q "shown by half_capture_held (tests/cases/clock_pairs/small_enable.sv)" \
+	  $(CLOCK_PAIRS_CASES)/clock_pairs/two_level_SS.rpt \
+	  || { echo "FAIL: the documented multicycle is not named in the report"; exit 1; }
+	@echo "pass: the documented multicycle passes and is named"
+	$(call clock_pairs_bad_input,no_block,two_level-clock-pairs-SS two_level_PAIRS_SDC=tests/cases/clock_pairs/no_block.sdc,\
+	  set_multicycle_path at tests/cases/clock_pairs/no_block.sdc:3: no comment block above it)
+	$(call clock_pairs_bad_input,no_assertion,two_level-clock-pairs-SS two_level_PAIRS_SDC=tests/cases/clock_pairs/no_assertion.sdc,\
+	  no assertion half_capture_stable in tests/cases/clock_pairs/small_enable.sv)
+	$(call clock_pairs_bad_input,relaxed,two_level-clock-pairs-SS two_level_PAIRS_SDC=tests/cases/clock_pairs/relaxed.sdc,\
+	  is timed by a path delay bound)
+	$(call clock_pairs_bad_input,empty_group,two_level-clock-pairs-SS two_level_PAIRS=tests/cases/clock_pairs/empty_group.pairs,\
+	  expected group clk_half rise clk_core rise u_block0 top has no paths)
+	$(call clock_pairs_bad_input,unlisted,two_level-clock-pairs-SS two_level_PAIRS=tests/cases/clock_pairs/unlisted.pairs,\
+	  group clk_half rise clk_core rise top top has paths and is not listed)
+	$(call clock_pairs_bad_input,one_corner,two_level-clock-pairs TIMING_CORNERS=SS,\
+	  no clock pairs report of two_level at FF)
+	$(call clock_pairs_bad_input,no_parasitics,two_level-clock-pairs-SS two_level_FLAT_PARTITION_SPEF=tests/cases/clock_pairs/none.spef,\
+	  no such file tests/cases/clock_pairs/none.spef)
+
+timing-cases: clock-pairs-cases
