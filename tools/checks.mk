@@ -8,11 +8,13 @@ POPPY_RUN = $(POPPY) sim --seed 1 --threads $(CHECKS_THREADS) --build-threads $(
 ASAP7_CELL_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SRAM_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeram_256x64.sv
 
-.PHONY: checks divider-phase divider-phase-verilator divider-phase-cases reset-x reset-x-cases \
-  reset-x-netlist scan-shift scan-shift-sample scan-shift-cases
+.PHONY: checks divider-phase divider-phase-verilator divider-phase-cases divider-phase-netlist \
+  divider-phase-netlist-cases reset-x reset-x-cases reset-x-netlist reset-release reset-release-cases \
+  async-flops async-flops-cases scan-shift scan-shift-sample scan-shift-cases
 
-checks: divider-phase divider-phase-verilator divider-phase-cases reset-x reset-x-cases \
-  scan-shift-sample scan-shift-cases
+checks: divider-phase divider-phase-verilator divider-phase-cases divider-phase-netlist divider-phase-netlist-cases \
+  reset-x reset-x-cases reset-release reset-release-cases async-flops async-flops-cases scan-shift-sample \
+  scan-shift-cases
 
 # VERDICTS
 # A run passes only with exit code 0 and its pass line. A case passes only when its run fails with
@@ -33,6 +35,19 @@ elif ! grep -q -- "$(2)" $(1); then \
 else \
   echo "  fails as expected: $$(grep -m1 -- "$(2)" $(1) | cut -c1-200)"; \
 fi
+endef
+
+# NETLISTS
+# $(call regular_netlists,FOLDER,NETLISTS,CHECK): each netlist copied into FOLDER with every threshold
+# voltage on the kit's regular cells, whose models are the only ones the platform has
+define regular_netlists
+for file in $(2) $(ASAP7_CELL_MODELS); do \
+  [ -f $$file ] || { echo "$(3) FAIL: no $$file"; exit 1; }; \
+done; \
+[ -n "$(ASAP7_CELL_MODELS)" ] || { echo "$(3) FAIL: no cell models under FLOW_HOME"; exit 1; }; \
+for file in $(2); do \
+  sed -E 's/(_ASAP7_75t_)S?L([[:space:]])/\1R\2/g' $$file > $(1)/$$(basename $$file); \
+done
 endef
 
 # DIVIDER PHASE
@@ -72,7 +87,45 @@ divider-phase-cases:
 	    $(POPPY_RUN) -I$(DIVIDER_BUILD)/cases/$$case $(DIVIDER_FILES) --top divider_phase_tb; } > $$log 2>&1; code=$$?; \
 	  echo "tests/cases/divider_phase/$$case.sdc"; \
 	  $(call expect_failure,$$log,$$message); \
+	done; \
+	case=quarter_from_one; log=$(DIVIDER_BUILD)/cases/$$case.log; \
+	{ tclsh tests/divider_phase/sdc_clocks.tcl $(DIVIDER_BUILD)/cases/$$case constraints/cta_top.func.sdc && \
+	  $(POPPY_RUN) -I$(DIVIDER_BUILD)/cases/$$case/cta_top.func tests/cases/divider_phase/$$case.sv \
+	    $(filter-out rtl/cta_clock_gen.sv,$(DIVIDER_FILES)) --top divider_phase_tb; } > $$log 2>&1; code=$$?; \
+	echo "tests/cases/divider_phase/$$case.sv"; \
+	$(call expect_failure,$$log,clk_qtr first rises 2 core cycles after the anchor (edge R+3)); \
+	[ $$failed -eq 0 ]
+
+# The top's netlist, every threshold voltage on the kit's regular cell models. The partitions run as
+# RTL, since only the clock generator is judged.
+DIVIDER_NETLIST ?= build/cta_top/final/cta_top.v
+DIVIDER_NETLIST_FILES = tests/divider_phase/divider_phase_tb.sv $(filter-out rtl/cta_top.sv,$(sort $(wildcard rtl/*.sv))) \
+  $(ASAP7_CELL_MODELS) $(SRAM_MODELS)
+
+divider-phase-netlist:
+	@rm -rf $(DIVIDER_BUILD)/netlist && mkdir -p $(DIVIDER_BUILD)/netlist
+	@$(call regular_netlists,$(DIVIDER_BUILD)/netlist,$(DIVIDER_NETLIST),DIVIDER PHASE)
+	tclsh tests/divider_phase/sdc_clocks.tcl -netlist $(DIVIDER_BUILD)/netlist/$(notdir $(DIVIDER_NETLIST)) -instance u_top \
+	  $(DIVIDER_BUILD)/netlist $(DIVIDER_SDC)
+	@failed=0; for sdc in $(DIVIDER_SDC); do \
+	  mode=$$(basename $$sdc .sdc); log=$(DIVIDER_BUILD)/netlist/$$mode/poppy.log; \
+	  $(POPPY_RUN) -nospecify -DNETLIST -I$(DIVIDER_BUILD)/netlist/$$mode $(DIVIDER_BUILD)/netlist/$(notdir $(DIVIDER_NETLIST)) \
+	    $(DIVIDER_NETLIST_FILES) --top divider_phase_tb > $$log 2>&1; code=$$?; \
+	  $(call expect_pass,$$log,^DIVIDER PHASE PASS); \
 	done; [ $$failed -eq 0 ]
+
+# The half clock mux fed from the divider register's QN, as if the divide-by-2 started from 1
+divider-phase-netlist-cases:
+	@rm -rf $(DIVIDER_BUILD)/netlist_cases && mkdir -p $(DIVIDER_BUILD)/netlist_cases
+	@$(call regular_netlists,$(DIVIDER_BUILD)/netlist_cases,$(DIVIDER_NETLIST),DIVIDER PHASE)
+	@failed=0; folder=$(DIVIDER_BUILD)/netlist_cases; log=$$folder/half_divider_inverted.log; \
+	{ tclsh tests/cases/divider_phase/invert_half_divider.tcl $$folder/$(notdir $(DIVIDER_NETLIST)) $$folder/inverted.v && \
+	  tclsh tests/divider_phase/sdc_clocks.tcl -netlist $$folder/inverted.v -instance u_top $$folder constraints/cta_top.func.sdc && \
+	  $(POPPY_RUN) -nospecify -DNETLIST -I$$folder/cta_top.func $$folder/inverted.v $(DIVIDER_NETLIST_FILES) \
+	    --top divider_phase_tb; } > $$log 2>&1; code=$$?; \
+	echo "$(DIVIDER_NETLIST) with u_clock_gen.u_half_clock_mux on the divider's QN"; \
+	$(call expect_failure,$$log,clk_half first rises 1 core cycles after the anchor (edge R+2)); \
+	[ $$failed -eq 0 ]
 
 # FOUR-STATE RESET
 # The top from unknown state, reset as the interface specifies, with idle inputs
@@ -100,16 +153,86 @@ reset-x-cases:
 # The same bench on netlists, every threshold voltage on the kit's regular cell models
 reset-x-netlist:
 	@rm -rf $(RESET_X_BUILD)/netlist && mkdir -p $(RESET_X_BUILD)/netlist
-	@for file in $(RESET_X_NETLISTS) $(ASAP7_CELL_MODELS); do \
-	  [ -f $$file ] || { echo "RESET X FAIL: no $$file"; exit 1; }; \
-	done; [ -n "$(ASAP7_CELL_MODELS)" ] || { echo "RESET X FAIL: no cell models under FLOW_HOME"; exit 1; }
-	@for file in $(RESET_X_NETLISTS); do \
-	  sed -E 's/(_ASAP7_75t_)S?L([[:space:]])/\1R\2/g' $$file > $(RESET_X_BUILD)/netlist/$$(basename $$file); \
-	done
+	@$(call regular_netlists,$(RESET_X_BUILD)/netlist,$(RESET_X_NETLISTS),RESET X)
 	@failed=0; log=$(RESET_X_BUILD)/netlist/poppy.log; \
 	$(POPPY_RUN) -nospecify tests/reset_x/reset_x_tb.sv $(addprefix $(RESET_X_BUILD)/netlist/,$(notdir $(RESET_X_NETLISTS))) \
 	  $(ASAP7_CELL_MODELS) $(SRAM_MODELS) --top reset_x_tb > $$log 2>&1; code=$$?; \
 	$(call expect_pass,$$log,^RESET X PASS); \
+	[ $$failed -eq 0 ]
+
+# FIRST CYCLE AFTER A RESET
+# The bench's reset runs on the RTL, with checks bound inside each partition: a beat offered in the
+# first clk_rx cycle after the write-side release is written, and the initial advertisement leaves in
+# the first core cycle after the port reset ends. The link partners stream through rst_rxN_n in
+# port_reset and through rst_n in hunt, so those runs must offer such a beat (+first_beat).
+RELEASE_BUILD = $(CHECKS_BUILD)/reset_release
+RELEASE_FILES = model/cta_ref_pkg.sv tb/cta_partner_pkg.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv)) \
+  tb/cta_tb.sv tests/reset_x/release_checks.sv
+RELEASE_RUNS = 'port_reset|+first_beat' 'hunt|+first_beat' 'block_reset|'
+RELEASE_CASES = 'late_write_side|cta_rx_fifo|was not written' \
+  'late_advertisement|cta_credit_counter|no initial advertisement in the first core cycle'
+
+reset-release:
+	@rm -rf $(RELEASE_BUILD)/runs && mkdir -p $(RELEASE_BUILD)/runs
+	@failed=0; for pair in $(RELEASE_RUNS); do \
+	  run=$${pair%%|*}; options=$${pair#*|}; log=$(RELEASE_BUILD)/runs/$$run.log; \
+	  $(POPPY_RUN) $(RELEASE_FILES) --top cta_tb +test=$$run $$options > $$log 2>&1; code=$$?; \
+	  grep -q '^BENCH PASS' $$log || code=1; \
+	  echo "+test=$$run $$options"; \
+	  $(call expect_pass,$$log,^RELEASE CHECKS PASS); \
+	done; [ $$failed -eq 0 ]
+
+# A receive FIFO that opens one clk_rx cycle late, and a credit counter that advertises one core cycle
+# late, each in the port_reset run. The block_reset run offers no beat in a first cycle, so it fails
+# when one is asked for.
+reset-release-cases:
+	@rm -rf $(RELEASE_BUILD)/cases && mkdir -p $(RELEASE_BUILD)/cases
+	@failed=0; for triple in $(RELEASE_CASES); do \
+	  case=$${triple%%|*}; rest=$${triple#*|}; module=$${rest%%|*}; message=$${rest#*|}; \
+	  log=$(RELEASE_BUILD)/cases/$$case.log; \
+	  files=$$(printf '%s\n' $(RELEASE_FILES) | grep -v "^rtl/$$module.sv$$"); \
+	  $(POPPY_RUN) $$files tests/cases/reset_release/$$case.sv --top cta_tb +test=port_reset +first_beat > $$log 2>&1; code=$$?; \
+	  echo "tests/cases/reset_release/$$case.sv in place of rtl/$$module.sv"; \
+	  $(call expect_failure,$$log,$$message); \
+	done; \
+	log=$(RELEASE_BUILD)/cases/quiet_partner.log; \
+	$(POPPY_RUN) $(RELEASE_FILES) --top cta_tb +test=block_reset +first_beat > $$log 2>&1; code=$$?; \
+	echo "+test=block_reset +first_beat, whose link partners are down over every release"; \
+	$(call expect_failure,$$log,RELEASE CHECKS FAIL: 0 of 0 beats); \
+	[ $$failed -eq 0 ]
+
+# ASYNCHRONOUS CLEARS
+# The flops of the final netlists that take an asynchronous clear or set, listed by unit and held to
+# the list that the design review's fixes require
+ASYNC_TOP_NETLIST ?= build/cta_top/final/cta_top.v
+ASYNC_PORT_NETLIST ?= build/cta_port/final/cta_port.v
+ASYNC_FLOPS_RUN = python3 tests/reset_x/async_flops.py --models $(ASAP7_CELL_MODELS) --macro 'fakeram*' \
+  --required tests/reset_x/async_flops.txt --netlists
+
+async-flops:
+	@mkdir -p $(RESET_X_BUILD)
+	@failed=0; log=$(RESET_X_BUILD)/async_flops.log; \
+	$(ASYNC_FLOPS_RUN) $(ASYNC_TOP_NETLIST) $(ASYNC_PORT_NETLIST) > $$log 2>&1; code=$$?; \
+	grep -E '^(cta_|  [^ ])' $$log; \
+	$(call expect_pass,$$log,^ASYNC FLOPS PASS); \
+	[ $$failed -eq 0 ]
+
+# A valid flop of the top without its clear (review R3), and an aligner flop of the partition
+# cleared from the reset synchronizer (review R6)
+async-flops-cases:
+	@rm -rf $(RESET_X_BUILD)/async_cases && mkdir -p $(RESET_X_BUILD)/async_cases
+	@failed=0; folder=$(RESET_X_BUILD)/async_cases; \
+	log=$$folder/valid_without_clear.log; \
+	{ python3 tests/cases/async_flops/edit_clears.py $(ASYNC_TOP_NETLIST) $$folder/cta_top.v --drop u_gearbox3.fab_valid && \
+	  $(ASYNC_FLOPS_RUN) $$folder/cta_top.v $(ASYNC_PORT_NETLIST); } > $$log 2>&1; code=$$?; \
+	echo "$(ASYNC_TOP_NETLIST) with u_gearbox3.fab_valid cleared synchronously"; \
+	$(call expect_failure,$$log,u_gearbox3.fab_valid has no asynchronous clear or set); \
+	log=$$folder/aligner_cleared.log; \
+	{ python3 tests/cases/async_flops/edit_clears.py $(ASYNC_PORT_NETLIST) $$folder/cta_port.v \
+	    --add 'u_flit_aligner.chunk[0]:u_core_reset_sync.rst_sync_n' && \
+	  $(ASYNC_FLOPS_RUN) $(ASYNC_TOP_NETLIST) $$folder/cta_port.v; } > $$log 2>&1; code=$$?; \
+	echo "$(ASYNC_PORT_NETLIST) with u_flit_aligner.chunk[0] cleared from u_core_reset_sync"; \
+	$(call expect_failure,$$log,u_flit_aligner.chunk\[0\] has an asynchronous clear); \
 	[ $$failed -eq 0 ]
 
 # SCAN SHIFT
