@@ -86,6 +86,8 @@ set_output_delay {*}$half_outside -min 0 $axi_outputs
 # clk_qtr edges, on the enable high_read_done of the quarter phase, so the gearboxes never sample it on
 # the edge it changes on. Its hold check is therefore moved to the next clk_half edge. The assertion
 # read_capture_between_quarter_edges in rtl/cta_top.sv checks this enable in every bench run.
+# Enable: rtl/cta_queue_manager.sv high_read_done
+# Assertion: rtl/cta_top.sv read_capture_between_quarter_edges
 set_multicycle_path -hold -start 1 -from [get_cells u_queue*.candidate_*] -to [get_clocks clk_qtr]
 
 # DIVIDER PHASE AND TEST
