@@ -14,16 +14,33 @@ and the Bravoite-CTA interface. A finding is serious when its case loses or
 corrupts data, hangs a port, or lets a sign-off check pass falsely, and minor
 when it only costs margin or corrects a count.
 
-Of the cover in the last column, the twelve bench runs pass in Verilator and
-in the four-state simulator and in the sign-off bench check at both levels,
-the bench assertions (credit return within 12 core cycles among them) hold in
-every run, and both Murphi models pass. The floorplan check and the early
-sign-off run passed on the first placed top (run t01), placed timing at SS is
-within 5% of every period at both levels (runs p02 and t01), and the top's
-congestion map is run t02, and t03 with the routed partition's views. Flat
-timing across the hierarchy (R5) is run t04. The top's IR check (C6) was run
-in t04 and misses its 2% (3.5%), and the netlist listing of asynchronously
-cleared flops (R6, C1) was not made.
+The last column names the bench runs, models, checks and layout runs that
+cover each row, with their result on the current design. "Now" marks a result
+that we ran on the RTL of ae2c7fb and on the final netlists in ``build/``.
+Those netlists are the layout of 7f107ce (run 6 of t03), made before the RTL
+changes of 6bcecca and ae2c7fb. These were run now:
+
+- the twelve bench runs in Verilator and in the four-state simulator
+  (``make sim``), which all pass, with every design assertion holding in the
+  four-state runs,
+- both Murphi models (``make model``), which find no error,
+- the own checks of ``tools/checks.mk`` (``make checks``), which pass while
+  each of their bad inputs fails as expected, and the four-state reset of the
+  final netlists (``make reset-x-netlist`` with ``RESET_X_NETLISTS`` naming
+  them), which passes.
+
+The own checks added for the resets and the divider are the bench's
+``port_reset``, ``hunt`` and ``block_reset`` runs with checks bound inside
+each partition (``make reset-release``), the listing of asynchronously cleared
+flops in both final netlists (``make async-flops``) and the divider phase on
+the top's final netlist (``make divider-phase-netlist``). Verification,
+section "Own checks", describes them.
+
+Every layout and timing figure comes from an earlier run recorded in
+``runs/`` and was not run again. These runs are t01, t02, t03 and t04 for the
+top, and p01, p02 and p07 for the partition. The sign-off bench, coverage and
+mutation checks passed at both levels in t04 and p07, before the read capture
+change of 6bcecca, and have not been run since.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +60,9 @@ cleared flops (R6, C1) was not made.
      - The flit buffer is a ring of one flit plus the verdict latency plus
        one beat. The latency is fixed at 3 cycles and the ring at 20 beats,
        and the partition area was redone.
-     - back_to_back, workload (``sustained_gbps``), an assertion on buffer
-       occupancy
+     - back_to_back and workload, with the aligner's buffer assertions
+       (``buffer_within_depth``, ``no_write_when_full``). Now: pass, slowest
+       port 199.952 Gb/s (``FIGURE sustained_gbps``)
    * - R2
      - Snoop S matches entry 5 in compare stage 1, and the free of entry 5
        lands in the next cycle, after the stage has latched the match. S
@@ -56,7 +74,8 @@ cleared flops (R6, C1) was not made.
        an entry is not reallocated within two cycles of its free.
      - tracker pipeline model with a free in any cycle, snoop_collide with
        the free from two cycles before to two after the compare (S leaves,
-       the request pool refills)
+       the request pool refills). Now: the model finds no error in 12,310
+       states, and snoop_collide passes
    * - R3
      - ``rst_n`` is asserted mid-traffic with ``fab_pN_valid`` and
        ``s_axi_awready`` at 1. The dividers stop, the synchronously reset
@@ -67,9 +86,15 @@ cleared flops (R6, C1) was not made.
      - The divided-domain flops that drive a port's valid or ready are
        cleared asynchronously by their domain's reset synchronizer and left
        out of scan.
-     - block_reset at each divider phase (outputs 0 from assertion to
-       release, an AXI access in the first cycle after), four-state reset
-       simulation
+     - block_reset at each of the four ``clk_qtr`` phases (outputs 0 from
+       assertion to release, an AXI write in the first ``clk_half`` cycle
+       after, and a read at two of the phases), four-state reset of the RTL
+       and of the final netlists, and the netlist listing of asynchronously
+       cleared flops. At the top the listing finds the eight
+       ``fab_pN_valid`` flops and the four AXI ready and valid flops, and
+       beside them only reset synchronizers, the port reset delay and the
+       queues' falling-edge reset copies. All are on the kit's one cell with
+       a clear, which has no scan input. Now: all pass
    * - R4
      - Flit *n* carries response R on line A and fails its CRC. Flit *n+1*
        carries snoop S on line A, passes, finds no entry and leaves ahead of
@@ -80,7 +105,8 @@ cleared flops (R6, C1) was not made.
        replay of the failed flit, recognized by its sequence number.
      - message model with CRC failure and replay, crc_retry with R(A) in a
        corrupted flit and S(A) in the next (S leaves once and after R, the
-       pools return to their initial values)
+       pools return to their initial values). Now: the model finds no error
+       in 4,694,348 states, and crc_retry passes
    * - R5
      - With the ``clk_rx`` test muxes in ``cta_clock_gen`` at the die centre,
        ``clk_rx0`` travels about 800 um to the mux and back (about 230 ps at
@@ -91,8 +117,8 @@ cleared flops (R6, C1) was not made.
      - Each ``clk_rx`` test mux sits in ``cta_port`` beside its ``clk_rx``
        pin, and ``test_mode`` is a partition pin.
      - flat timing at FF and SS from ``phy_*`` into the FIFO on ports 0, 3
-       and 7, with each port's ``clk_rx`` latency (run t04: hold +54.9 ps at
-       SS and +32.7 ps at FF, setup +51.8 ps at SS)
+       and 7, with each port's ``clk_rx`` latency. Run t04: hold +54.9 ps at
+       SS and +32.7 ps at FF, setup +51.8 ps at SS
    * - R6
      - ``rst_rxN_n`` alone asserted the two thousand flops of the aligner
        and flit buffer asynchronously. They see the edge tens of picoseconds
@@ -102,10 +128,13 @@ cleared flops (R6, C1) was not made.
      - Only the FIFO pointers, their synchronizers and the read-side empty
        flag take the asynchronous assertion. The aligner, flit buffer and
        decoder take the synchronized reset on ``clk_core``.
-     - port_reset at varied phases (no corrupt slot at the fabric), a
-       netlist listing of asynchronously cleared flops that feed flops
-       outside their reset, which must be empty (planned with scan
-       insertion)
+     - port_reset at varied phases (no corrupt slot at the fabric), and the
+       netlist listing of asynchronously cleared flops. The listing holds
+       every cleared flop to an allowed list rather than tracing what each
+       one feeds. In the partition it finds 31 cleared flops, all in the reset
+       synchronizers and in the FIFO's pointers, their synchronizers and the
+       empty flag, and none in the aligner, flit buffer or decoder. Now: both
+       pass
    * - R7
      - The SRAM's read data follows every access, writes included. Bank 1 is
        read at the first half edge and written at the second, which changes
@@ -115,8 +144,8 @@ cleared flops (R6, C1) was not made.
      - Each read is captured in a ``clk_half`` register on the half edge
        after it. The header SRAM is read in the second half-cycle and
        written in the first.
-     - workload with the kit's SRAM model at full rate, each fabric word
-       compared with the reference model
+     - workload with the SRAM models at full rate, each fabric word
+       compared with the reference model. Now: passes
    * - R8
      - The first core of 630 x 315 um could not hold its columns. Eight
        columns of 79 um and two 10 um strips need 652 um, and the top's
@@ -127,7 +156,8 @@ cleared flops (R6, C1) was not made.
        was dropped, since ``fab_pN_ready`` arrives early enough to be used
        directly.
      - floorplan check script and early sign-off run on the first placed
-       DEF (macros inside the die, column widths, top utilization)
+       DEF (macros inside the die, column widths, top utilization). Run t01:
+       both passed
    * - R9
      - The core-cycle budget used 55 ps clock-to-Q and 25 ps setup. The
        Liberty gives SDFHx1 97 to 125 ps and 16 to 37 ps at SS, which leaves
@@ -136,24 +166,29 @@ cleared flops (R6, C1) was not made.
      - serious
      - The budget is restated at 410 ps and 11 gate levels from the Liberty.
        LVT flops are the alternative, decided at the first placed run.
-     - timing at SS on the first synthesized partition, then placed timing
-       at SS within 5% of the period
+     - timing at SS on the first synthesized partition (run p01), then
+       placed timing at SS within 5% of the period (runs p02 and t01: met).
+       Routed, the partition meets setup at SS by +16.8 ps (run p07), and
+       flat timing of the top misses by 217.4 ps on ``clk_half`` at SS
+       (run t04, open)
    * - R10
      - The pass-through bus takes about 92% of the M6 tracks over the
        partition band after straps and the router's adjustment.
      - minor
      - Global route decides whether part of the bus moves to M6 over the
        SRAM band.
-     - the top's global-route congestion map, kept with its run record
-       (t02 with stand-in views, t03 with the routed partition's: M6 over
-       the partition band 58.5% used, the bus stays there)
+     - the top's global-route congestion map, kept with its run record.
+       Runs t02 with stand-in views and t03 with the routed partition's: M6
+       over the partition band 58.5% used, and the bus stays there
    * - R11
      - The plan counted 5 core cycles from the fabric handshake to
        ``crd_*``, and its registers give 6 to 7.
      - minor
      - The count is corrected. It is still within the 12 allowed.
-     - a bench assertion that each freed credit reaches ``crd_*`` within 12
-       core cycles
+     - the reference model's check that each freed credit reaches
+       ``crd_*`` within 12 core cycles, and the credit counter's
+       ``return_in_time`` assertion. Now: pass in every run, with 4 core
+       cycles at most
    * - C1
      - The port reset reached the synchronously reset aligner and decoder
        flops straight from the reset synchronizer, whose assertion is
@@ -163,7 +198,9 @@ cleared flops (R6, C1) was not made.
      - The core-side port reset passes two plain ``clk_core`` flops after the
        reset synchronizer, so its assertion is synchronous too.
      - port_reset at varied phases, the netlist listing of asynchronously
-       cleared flops (planned with scan insertion)
+       cleared flops (the two plain flops after each core-side synchronizer
+       have no clear), and the initial advertisement in the first core cycle
+       after each port reset release (``make reset-release``). Now: all pass
    * - C2
      - A reset that loses the first beats of a flit leaves the aligner on a
        wrong boundary, and the plan had no way to find the flit boundary
@@ -172,7 +209,10 @@ cleared flops (R6, C1) was not made.
      - Hunt and lock alignment. Two consecutive CRC passes lock, each
        failure slips one beat or four bytes, and no slots or retries leave
        while hunting.
-     - port_reset, hunt
+     - port_reset, hunt, and a PHY beat in the first ``clk_rx`` cycle after
+       each write-side release written into the FIFO (``make
+       reset-release``, with ``rst_rxN_n`` in port_reset and ``rst_n`` in
+       hunt). Now: all pass
    * - C3
      - Credits of slots that drained during a port reset were returned as
        the slots left and then counted again in the initial advertisement,
@@ -181,8 +221,8 @@ cleared flops (R6, C1) was not made.
      - No credit update leaves during the port reset. The initial
        advertisement replaces the packer's credits and counts only free
        space.
-     - port_reset (credits advertised plus returned equal the pool), message
-       model
+     - port_reset (credits advertised plus returned equal the pool at each
+       link partner), message model. Now: both pass
    * - C4
      - A port reset in the middle of a four-slot data or CXL.io message
        leaves a truncated message at the fabric, which the slots of the next
@@ -190,7 +230,10 @@ cleared flops (R6, C1) was not made.
      - serious
      - An open data or CXL.io message is closed by an abort slot (eom and
        abort set, no credit).
-     - port_reset
+     - port_reset, with a data message left open at the second reset of
+       each port and closed by an abort slot in its place among the slots.
+       Now: passes. That the abort leaves within 8 core cycles is not
+       checked
    * - C5
      - A second error during a retry (the replayed flit fails too, or the
        request is lost) leaves the port waiting for a replay that never
@@ -199,7 +242,7 @@ cleared flops (R6, C1) was not made.
      - Flits are accepted by sequence number only. In replay wait the
        request is repeated every 512 core cycles, and duplicates are
        dropped.
-     - crc_retry, message model
+     - crc_retry, message model. Now: both pass
    * - C6
      - The top's IR run gave no load to the partitions. It measured the
        top's cells and SRAMs alone and would pass a grid that fails under
@@ -207,5 +250,6 @@ cleared flops (R6, C1) was not made.
      - serious
      - The top's IR analysis loads each partition's M5 supply pins with that
        partition's own power from its workload run.
-     - the top's sign-off IR check (planned with the first routed top, open
-       until then)
+     - the top's sign-off IR check. Run t04: VDD 3.54% and VSS 3.67%
+       against 2%, then 3.52% and 3.65% with the wider M5 straps (open). We
+       did not check how the run loads the partitions' supply pins

@@ -18,6 +18,18 @@ module divider_phase_tb;
   logic phase_half;
   logic phase_qtr;
 
+`ifdef NETLIST
+  // The clock generator inside the top's netlist. Only the clock generator's inputs are driven, and
+  // scan_en is held at 0 in both modes, because the phase registers are scan flops there.
+  cta_top u_top (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .scan_en    (1'b0),
+    .phase_half (phase_half),
+    .phase_qtr  (phase_qtr)
+  );
+`else
   cta_clock_gen u_clock_gen (
     .clk_core   (clk_core),
     .rst_n      (rst_n),
@@ -30,6 +42,7 @@ module divider_phase_tb;
     .qtr_rst_n  (),
     .port_rst_n ()
   );
+`endif
 
   // BOOKKEEPING
   int errors = 0;
@@ -116,7 +129,7 @@ module divider_phase_tb;
       anchor_pending = 1'b0;
       edge_index = 0;
       foreach (first_rise[clock]) first_rise[clock] = -1.0;
-    end else if (rising && reset_applied && !in_reset && u_clock_gen.u_core_reset_sync.rst_sync_n === 1'b1) begin
+    end else if (rising && reset_applied && !in_reset && core_reset_released) begin
       anchor_pending = 1'b1;
     end
     if (anchored && rising) begin

@@ -5,13 +5,24 @@ proc fail {message} {
   exit 1
 }
 
-if {[llength $argv] < 2} {
-  fail "usage: sdc_clocks.tcl OUTPUT_DIR MODE.sdc \[OTHER_MODE.sdc ...\]"
+set netlist ""
+set instance ""
+while {[string match -* [lindex $argv 0]]} {
+  set argv [lassign $argv flag value]
+  switch -- $flag {
+    -netlist {set netlist $value}
+    -instance {set instance $value}
+    default {fail "unknown option $flag"}
+  }
+}
+if {[llength $argv] < 2 || ($netlist eq "") != ($instance eq "")} {
+  fail "usage: sdc_clocks.tcl \[-netlist TOP.v -instance NAME\] OUTPUT_DIR MODE.sdc \[OTHER_MODE.sdc ...\]"
 }
 set output [lindex $argv 0]
 set sdc_files [lrange $argv 1 end]
 set master_name clk_core
 set master_port clk_core
+set anchor_register u_clock_gen.u_core_reset_sync.rst_sync_n
 
 # COMMANDS
 # Only the clock definitions and case values are read. A command of interest that is nested in a
@@ -202,6 +213,79 @@ if {![llength $targets]} {
   fail "no generated clock in [join $sdc_files {, }]"
 }
 
+# PATHS
+# The bench reaches each clock pin, and the output of the core reset synchronizer, whose first 1 is
+# edge R. In the top's netlist the clock generator is flattened into escaped names, and a register's
+# instance name may go on after a dollar sign.
+proc netlist_instances {text name} {
+  set found {}
+  set start 0
+  while {[set position [string first "\\$name" $text $start]] >= 0} {
+    set start [expr {$position + 1}]
+    set line_start [expr {[string last "\n" $text $position] + 1}]
+    if {![regexp {^\s*([A-Za-z_]\w*)\s+$} [string range $text $line_start [expr {$position - 1}]] -> cell]} {
+      continue
+    }
+    set statement [string range $text $position [string first ";" $text $position]]
+    if {![regexp {^\\(\S+)\s+\((.*)\);$} $statement -> written connections]} {
+      continue
+    }
+    if {$written eq $name || [string first "$name\$" $written] == 0} {
+      lappend found [list $cell $written $connections]
+    }
+  }
+  return $found
+}
+
+proc connected {connections pin} {
+  regexp "\\.$pin\\s*\\(\\s*\[^)\\s\]" $connections
+}
+
+set pin_paths {}
+if {$netlist eq ""} {
+  foreach pin $targets {
+    dict set pin_paths $pin [string map {/ .} $pin]
+  }
+  set anchor_expression "$anchor_register === 1'b1"
+} else {
+  if {[catch {open $netlist} channel]} {
+    fail "can't read $netlist"
+  }
+  set text [read $channel]
+  close $channel
+  foreach pin $targets {
+    lassign [split $pin /] name pin_name
+    set matches {}
+    foreach match [netlist_instances $text $name] {
+      if {[lindex $match 1] eq $name} {
+        lappend matches $match
+      }
+    }
+    if {[llength $matches] != 1} {
+      fail "$netlist: [llength $matches] instances named $name, where the SDC defines [dict get $pin_names $pin]"
+    }
+    lassign [lindex $matches 0] cell written connections
+    if {![connected $connections $pin_name]} {
+      fail "$netlist: $name ($cell) has no connection on $pin_name"
+    }
+    dict set pin_paths $pin "$instance.\\$name .$pin_name"
+  }
+  set anchors {}
+  foreach match [netlist_instances $text $anchor_register] {
+    lassign $match cell written connections
+    if {[connected $connections Q]} {
+      lappend anchors "$instance.\\$written .Q === 1'b1"
+    } elseif {[connected $connections QN]} {
+      lappend anchors "$instance.\\$written .QN === 1'b0"
+    }
+  }
+  if {[llength $anchors] != 1} {
+    fail "$netlist: [llength $anchors] registers named $anchor_register with a Q or QN output"
+  }
+  set anchor_expression [lindex $anchors 0]
+  unset text
+}
+
 # INCLUDE FILES
 # One folder for each mode, named after its SDC. A pin without a generated clock in a mode
 # carries the master clock through its mux, as static timing propagates it.
@@ -224,12 +308,12 @@ foreach {file master_period test_mode generated} $modes {
     lappend names "\"$name\""
     lappend edge_lists "'{[join $edges {, }]}"
     lappend inverted $invert
-    lappend assigns "assign clock_pin\[[expr {[llength $assigns]}]\] = [string map {/ .} $pin];"
+    lappend assigns "assign clock_pin\[[expr {[llength $assigns]}]\] = [dict get $pin_paths $pin];"
   }
   set mode [file rootname [file tail $file]]
   file mkdir [file join $output $mode]
   set channel [open [file join $output $mode divider_clocks.svh] w]
-  puts $channel "// Generated from $file"
+  puts $channel "// Generated from $file[expr {$netlist eq "" ? "" : " and $netlist"}]"
   puts $channel "localparam string MODE_NAME = \"$mode\";"
   puts $channel "localparam real MASTER_PERIOD = $master_period;"
   puts $channel "localparam logic TEST_MODE = 1'b$test_mode;"
@@ -240,9 +324,11 @@ foreach {file master_period test_mode generated} $modes {
   puts $channel "localparam bit CLOCK_DIVIDED \[CLOCKS\] = '{[join $divided {, }]};"
   puts $channel "wire \[CLOCKS-1:0\] clock_pin;"
   puts $channel [join $assigns "\n"]
+  puts $channel "wire core_reset_released = $anchor_expression;"
   close $channel
   puts "$mode: $master_name [format %g $master_period] ps, test_mode $test_mode"
   foreach pin $targets name $names edges $edge_lists invert $inverted {
     puts "  $pin: [string trim $name \"] edges [string trim $edges '{}][expr {$invert ? ", inverted" : ""}]"
   }
+  puts "  edge R from $anchor_expression"
 }
