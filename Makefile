@@ -12,6 +12,7 @@ $(eval $(call route_level,cta_top))
 -include tools/checks.mk
 -include tools/timing.mk
 -include tools/cells.mk
+-include tools/views.mk
 -include tools/handoff.mk
 -include model/model.mk
 
