@@ -43,6 +43,7 @@ export CORE_AREA = 1.08 1.08 657.18 $(CORE_TOP)
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/regions.tcl
+export POST_TAPCELL_TCL = $(DESIGN_DIR)/strip_rows.tcl
 export MACRO_ROWS_HALO_X = 2
 # Rows end 3.3 um below a macro, so that the strip under each partition holds no cell. The PHY and
 # credit ports cross it on M5 straight to their partition pins, and repeaters would otherwise gather

@@ -1,9 +1,14 @@
+source [file dirname [info script]]/columns.tcl
+
 # PARTITION PORTS
-# A port that only meets partition pins is wired straight up to its pin over 4 um, so the buffer that
-# port buffering gave it is removed. Left in, these buffers and the repeaters after them fill the strip
-# under the partitions, where the top has only M2 to M5 to cross a column.
+# A port that only meets a partition pin runs straight up to it over 4 um. An input keeps the buffer
+# that port buffering gave it, placed in the rows under its partition (regions.tcl) at its port, in pin
+# order, and fixed; its two nets are kept from repair, so that no repeater joins them. An output leaves
+# the partition through the partition's own buffer, so its top buffer is removed.
 set block [ord::get_db_block]
-set port_buffers {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set removed {}
+set kept {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
@@ -16,21 +21,96 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$far_net eq "NULL" || [llength [$far_net getBTerms]]} continue
-  set partition_only 1
+  set partitions {}
   foreach iterm [$far_net getITerms] {
     set inst [$iterm getInst]
-    if {$inst ne $buffer && [[$inst getMaster] getName] ne "cta_port"} {
-      set partition_only 0
+    if {$inst eq $buffer} continue
+    lappend partitions [expr {[[$inst getMaster] getName] eq "cta_port" ? [$inst getName] : ""}]
+  }
+  if {[llength $partitions] != 1 || [lindex $partitions 0] eq ""} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    lassign [$bterm getFirstPinLocation] found x
+    lappend kept [list [lindex $partitions 0] $x $buffer $net $far_net]
+  } else {
+    lappend removed [$buffer getName]
+  }
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+utl::info FLW 951 "[llength $removed] output buffers removed on partition ports."
+
+# Each buffer takes the free place nearest its port's x in the strip rows under its partition, the row
+# nearest the die edge when two are equally near. Taps are the only other cells in these rows.
+set master [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)]
+set width [$master getWidth]
+set strip_rows {}
+foreach row [$block getRows] {
+  if {[string match STRIP_* [$row getName]]} {
+    lappend strip_rows [list [[$row getBBox] yMin] $row]
+  }
+}
+set strip_rows [lmap pair [lsort -integer -index 0 $strip_rows] { lindex $pair 1 }]
+set strip_top [[[lindex $strip_rows end] getBBox] yMax]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMax] > $strip_top || [[$inst getMaster] isBlock]} continue
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_at {intervals x width} {
+  foreach interval $intervals {
+    lassign $interval low high
+    if {$x < $high && $x + $width > $low} {
+      return 0
     }
   }
-  if {$partition_only} {
-    lappend port_buffers [$buffer getName]
+  return 1
+}
+
+foreach entry [lsort -integer -index 1 $kept] {
+  lassign $entry partition port_x buffer net far_net
+  set best {}
+  set rank 0
+  foreach row $strip_rows {
+    if {![string match "STRIP_${partition}_*" [$row getName]]} continue
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set y [$box yMin]
+    set intervals [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+    set wanted [expr {[$box xMin] + round(double($port_x - $width / 2 - [$box xMin]) / $step) * $step}]
+    for {set offset 0} {$offset < [$box dx]} {incr offset $step} {
+      set found ""
+      foreach x [list [expr {$wanted + $offset}] [expr {$wanted - $offset}]] {
+        if {$x >= [$box xMin] && $x + $width <= [$box xMax] && [free_at $intervals $x $width]} {
+          set found $x
+          break
+        }
+      }
+      if {$found ne ""} break
+    }
+    if {$found ne ""} {
+      set cost [expr {abs($found - $wanted) + $rank}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $found $y [$row getOrient]]
+      }
+    }
+    incr rank
   }
+  if {![llength $best]} {
+    error "no place under $partition for [$buffer getName]"
+  }
+  lassign $best cost x y orient
+  $buffer swapMaster $master
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus FIRM
+  dict lappend taken $y [list $x [expr {$x + $width}]]
+  set_dont_touch [get_cells [$buffer getName]]
+  set_dont_touch [get_nets [list [$net getName] [$far_net getName]]]
 }
-if {[llength $port_buffers]} {
-  remove_buffers {*}$port_buffers
-}
-utl::info FLW 951 "[llength $port_buffers] port buffers removed on partition ports."
+utl::info FLW 952 "[llength $kept] input buffers of partition ports placed under their partitions."
 
 source [file join [file dirname [info script]] .. scripts port_buffers.tcl]
 
