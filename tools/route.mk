@@ -81,6 +81,8 @@ $(1)-route-check: $$($(1)_ROUTE_RESULTS)/6_final.odb
 	done; \
 	failed=0; for corner in SS FF; do \
 	  CHECK_CORNER=$$$$corner CHECK_DB=$$(abspath $$<) CHECK_SDC=$$(abspath $$($(1)_SDC)) \
+	    CHECK_LIBS="$$$$(echo $$($(1)_CLOCKS_LIBS) | sed "s/CORNER/$$$$corner/g")" \
+	    CHECK_PHYSICAL_CELLS="$$(TIMING_PHYSICAL_CELLS)" \
 	    CHECK_DRC_REPORT=$$(abspath $$($(1)_ROUTE_BUILD)/reports/5_route_drc.rpt) \
 	    CHECK_OUTPUT=$$(abspath $$($(1)_ROUTE_BUILD)/reports/check/$$$$corner.txt) \
 	    $$($(1)_ROUTE_LAYOUT) flow/scripts/check_routed.tcl > $$($(1)_ROUTE_BUILD)/logs/check_routed_$$$$corner.log 2>&1 \
