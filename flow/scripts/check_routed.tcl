@@ -1,10 +1,29 @@
 # SESSION AT ONE CORNER
 set corner $::env(CHECK_CORNER)
 set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
-foreach lib $::env($libraries) {
+foreach lib [concat $::env($libraries) $::env(CHECK_LIBS)] {
   read_liberty $lib
 }
 read_db $::env(CHECK_DB)
+
+# Every cell but the physical ones must have a timing view, or paths through it go untimed.
+set unviewed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[llength [get_lib_cells -quiet */$master]]} continue
+  set physical 0
+  foreach pattern $::env(CHECK_PHYSICAL_CELLS) {
+    if {[string match $pattern $master]} {
+      set physical 1
+    }
+  }
+  if {!$physical} {
+    dict incr unviewed $master
+  }
+}
+if {[dict size $unviewed]} {
+  error "cells without a timing view: $unviewed"
+}
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
