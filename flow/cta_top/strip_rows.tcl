@@ -7,8 +7,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # STRIP UNDER THE PARTITIONS
 # The tap cell step cut the rows under each partition with its halo. Four rows along the south edge
 # are put back under each partition for its input port buffers, which post_global_place.tcl places by
-# their ports, with tap cells at their ends and every 25 um as in the other rows. A placement blockage
-# keeps every other cell out of them.
+# their ports, with tap cells at their ends and every 25 um as in the other rows. A soft placement
+# blockage keeps global placement out of them; the placement check refuses fixed cells under a hard one.
 set strip_rows 4
 set strip_top [expr {[$core yMin] + round($strip_rows * $::row_step * $dbu)}]
 set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
       incr taps
     }
   }
-  odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] $strip_top
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$core yMin] [$box xMax] $strip_top]
+  $blockage setSoft
 }
 utl::info FLW 932 "$strip_rows rows put back under each partition for its port buffers, with $taps tap cells."

@@ -2,7 +2,7 @@
 # The pins that clock_gen_detach.tcl took off clk_core join the tree again. The clk_half side joins
 # where the tree first branches: from the port, through the buffers that each drive one load, to the
 # first net with several loads, which the tree builder puts beside the clock generator. The clk_qtr
-# side joins the clock port's own net, before the trunk's buffers.
+# side joins the clock port's own net, before the trunk's buffers, through a buffer of its own.
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk_core] getNet]
 set net $root_net
@@ -28,9 +28,29 @@ while {[llength [clock_net_loads $net]] == 1} {
   if {$next eq ""} break
   set net $next
 }
+
+# QUARTER TAP
+# On the clock port's own net, about 140 um from the port, the quarter divider's clock pin saw a
+# 149 ps slew at TT. A tree buffer beside the divider drives it and its mux from that net instead.
+set divider [$block findInst {u_clock_gen.quarter_divider$_DFF_P_}]
+set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] clk_qtr_tap_buffer]
+set tap_net [odb::dbNet_create $block clk_qtr_tap]
+$tap_net setSigType CLOCK
+$tap_buffer setLocation {*}[$divider getLocation]
+$tap_buffer setPlacementStatus PLACED
+foreach iterm [$tap_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $root_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $tap_net
+  }
+}
+global_connect
+
 foreach pin $::clock_gen_pins {
   lassign $pin inst_name mterm_name tap
   set inst [$block findInst $inst_name]
-  [$inst findITerm $mterm_name] connect [expr {$tap eq "root" ? $root_net : $net}]
-  utl::info FLW 946 "$inst_name/$mterm_name joined to [expr {$tap eq "root" ? [$root_net getName] : [$net getName]}]."
+  set tap_net_of_pin [expr {$tap eq "root" ? $tap_net : $net}]
+  [$inst findITerm $mterm_name] connect $tap_net_of_pin
+  utl::info FLW 946 "$inst_name/$mterm_name joined to [$tap_net_of_pin getName]."
 }

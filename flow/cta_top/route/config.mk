@@ -27,7 +27,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/route/clock_wires.tcl
 
 # DETAILED ROUTE
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/route/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route/post_route.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_SETUP_MARGIN = 5
 

@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] .. .. scripts route post_route.tcl]
+source [file join [file dirname [info script]] drc_repair.tcl]
