@@ -13,6 +13,11 @@ set_case_analysis 1 [get_ports test_mode]
 # before the next clock edge, the bound to which the layout holds it (cta_port.layout.sdc).
 set_case_analysis 1 [get_ports scan_en]
 
+# SCAN FLOPS
+# With scan_en at 1 every scan flop takes SI and never D, so the checks at D are disabled. Timed, they
+# would have hold delay spent on functional paths that shift does not use.
+set_disable_timing -from CLK -to D [get_lib_cells */SDF*]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
