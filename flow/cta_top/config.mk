@@ -62,6 +62,8 @@ export MAX_ROUTING_LAYER = M7
 # location once global placement has spread them.
 export SCAN_PORTS = $(foreach chain,8 9 10 11 12 13 14 15,scan_in[$(chain)]:scan_out[$(chain)])
 export SCAN_CLOCK = clk_half
+# Each top chain keeps to one column, from column 0 in the west, as its scan input does.
+export SCAN_COLUMNS = 13.392 79.056
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
 export SCAN_PARTITION_CHAINS = $(abspath $(TOP_FLOW)/../../build/cta_port/final/scan_chains.txt)
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl

@@ -20,9 +20,21 @@ if {[llength $flops] < [llength $chain_ports]} {
 
 # ORDER BY LOCATION
 # A serpentine through bands across the area of the flops, with bands about two flop pitches tall.
-proc serpentine {flops} {
+# A level with columns (SCAN_COLUMNS: origin and pitch in um) orders column by column instead, so that
+# chain n stays in the n-th part of the die, each column upwards or, for the flops that end the chains,
+# downwards. A chain then starts and ends at the bottom of its column, nearest its scan ports.
+proc serpentine {flops {direction up}} {
   if {[llength $flops] < 2} {
     return $flops
+  }
+  if {[info exists ::env(SCAN_COLUMNS)]} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign $::env(SCAN_COLUMNS) origin pitch
+    set keyed [lmap flop $flops {
+      set column [expr {int(floor(([lindex $flop 3] - $origin * $dbu) / ($pitch * $dbu)))}]
+      list [expr {$direction eq "up" ? [lindex $flop 4] : -[lindex $flop 4]}] $column $flop
+    }]
+    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
   }
   set xs [lmap flop $flops { lindex $flop 3 }]
   set ys [lmap flop $flops { lindex $flop 4 }]
@@ -68,7 +80,7 @@ if {[llength $port_clock] < 2 * $count} {
 }
 set falling [serpentine $falling]
 set rising [serpentine $rising]
-set port_clock [serpentine $port_clock]
+set port_clock [serpentine $port_clock down]
 set chains {}
 for {set chain 0} {$chain < $count} {incr chain} {
   set ends [stretch $port_clock $chain $count]
