@@ -14,9 +14,9 @@ if {$block eq "NULL"} {
 # The layout tools name the cells that they add, so the name sets the kind. Cells read from the
 # netlist have no source, and a cell that the tools made under any other name stops the count.
 set named_kinds {
-  {^clkbuf_}                                       clock
+  {^(clkbuf_|clk_qtr_tap_buffer$)}                  clock
   {^hold\d+$}                                      hold
-  {^(rebuffer|load_slew|max_length|wire|split)\d+$} repair_buffer
+  {^(rebuffer|load_slew|max_length|max_cap|wire|split)\d+$} repair_buffer
   {^remap\d+$}                                     repair_gate
   {^(input|output|port_buffer)\d+$}                port
   {^scan_out_(gate|buffer)_\d+$}                   scan
