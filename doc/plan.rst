@@ -563,11 +563,26 @@ Boundaries between clocks
 -------------------------
 
 The asynchronous crossings are the FIFO pointers and the reset synchronizers,
-and nothing else. All paths between ``clk_core``, ``clk_half`` and
-``clk_qtr`` are timed as one core cycle, and none needs a multicycle
-exception.
-Should one be added later, it needs an enable in the RTL that holds the data,
-a written reason in the constraints and a testbench assertion on the enable.
+and nothing else. Paths between ``clk_core``, ``clk_half`` and ``clk_qtr``
+are timed as one cycle of the faster clock. One multicycle rests on an
+enable: the queue manager's read capture (``candidate_*``) loads only on the
+``clk_half`` edges between ``clk_qtr`` edges (enable ``high_read_done``), so
+its hold check into the gearbox moves to the next ``clk_half`` edge. The
+constraints give the reason, and the assertion
+``read_capture_between_quarter_edges`` in ``rtl/cta_top.sv`` checks the
+enable in every bench run. Before this, the low half was captured on a
+``clk_qtr`` edge, and about 4,600 paths from the read capture to the gearbox
+needed hold delay for the OCV of the two divided trees (37,111 hold cells in
+the routed top of t04, 15,804 after the change).
+
+We time every path between the three clocks flat across the top and its
+eight partitions, at SS and FF, grouped by source and destination unit
+(``make cta_top-clock-pairs``, reports in ``runs/clock_pairs/``). Each group
+is timed at one cycle of the faster clock unless a multicycle covers it whose
+comment names the enable (``# Enable: FILE SIGNAL``), the assertion that
+shows it (``# Assertion: FILE NAME``) and the reason. The groups that must
+have paths are listed in ``flow/timing/cta_top.pairs``, and the report fails
+on an empty or unlisted group, a missing corner or anything it can't read.
 
 At each partition boundary the crossings are registered on both sides.
 
@@ -613,9 +628,10 @@ inverter and its mux are placed together, and the nets between them are kept
 from repair. The two divided trees then reach their registers within 2 ps of
 each other on average, about 150 ps after the top's own ``clk_core``
 registers (placement estimate after the tree). Each of the about 4,600 paths
-from the queues' read capture to the gearbox still needs hold delay for the
-5% OCV on the two trees after they part; the RVT delay cells are freed for
-that repair at the top.
+from the queues' read capture to the gearbox needed hold delay for the 5% OCV
+on the two trees after they part, until the read capture moved off the
+``clk_qtr`` edges (see above); the RVT delay cells stay freed for hold repair
+at the top.
 
 A quarter-to-core path launches 115 ps late and is captured one core cycle
 after its launch edge. After 115 ps clock-to-Q, 33 ps setup, the quarter
@@ -951,6 +967,19 @@ DFT
 - The falling-edge SRAM input registers lead their chains. A falling-edge flop
   placed after a rising-edge flop would take the same bit in the same shift
   cycle.
+- ``scan_en`` is static through shift, and the ``shift`` constraints hold it
+  at 1. The tester changes it only with ``clk_core`` stopped and gives it
+  3 ns before the next clock edge. That change is timed in the layout, whose
+  constraints bound ``scan_en`` to every scan enable by 3,000 ps (the 5 ns
+  shift cycle less the tester's 2 ns). Timed as an input of the 5 ns shift
+  clock instead, ``scan_en`` had 500 ps to reach the falling-edge registers
+  that lead the chains and missed by 1.38 ns in the top's first sign-off run.
+- Hold is repaired in both modes. After the clock tree the layout times the
+  ``shift`` constraints as a second mode beside the functional ones, so
+  paths that only shift times get hold repair: in the partition the FIFO
+  pointers into their synchronizers, which the functional constraints leave
+  without a hold check (-5.4 ps at FF in the partition's fourth sign-off run,
+  cleared since).
 
 Verification plan
 -----------------
