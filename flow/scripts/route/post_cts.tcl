@@ -20,11 +20,16 @@ estimate_parasitics -placement
 
 # REPAIR
 # A level may free delay cells for hold repair (HOLD_DELAY_CELLS), which the platform's dont-use list
-# bars with the rest of its xp67 cells.
+# bars with the rest of its xp67 cells. They are freed for the hold repair alone, because setup repair
+# took them as buffers too.
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  repair_timing_helper -setup
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+} else {
+  repair_timing_helper
 }
-repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -24,11 +24,18 @@ foreach net [$block getNets] {
 # held against the whole clk_rx tree), then hold once more. Only a few nets need new wires.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] ? $::env(HOLD_DELAY_CELLS) : ""}]
+if {$delay_cells ne ""} {
+  unset_dont_use [get_lib_cells $delay_cells]
 }
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+if {$delay_cells ne ""} {
+  set_dont_use [get_lib_cells $delay_cells]
+}
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
+if {$delay_cells ne ""} {
+  unset_dont_use [get_lib_cells $delay_cells]
+}
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
 
