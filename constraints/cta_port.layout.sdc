@@ -12,9 +12,9 @@
 # capture is timed: the tester changes scan_en with clk_core stopped, 3 ns before the next edge.
 unset_case_analysis [get_ports scan_en]
 set_max_delay 3000 -from [get_ports {scan_en scan_in*}]
-# scan_out leaves the last flop of its chain through a gate that scan_en opens, so it too is a shift
-# path alone, with the same bound.
-set_max_delay 3000 -to [get_ports scan_out*]
+# scan_out keeps its functional budget from the chain's last flop: the top times the partition by its
+# views, which keep that arc whatever scan_en is, so the functional budget binds there. Its path from
+# scan_en has the shift bound above.
 
 # The clk_rx registers run on clk_core in shift, through the test mux, while the functional bound
 # between the two clocks has no hold check. scan_en is therefore also timed against clk_rx, so that
