@@ -37,7 +37,8 @@ them.
    * - Top
      - ``cta_top``
      - one
-     - 33,000 of its own, plus 8 partitions and 24 SRAMs
+     - 33,000 of its own, plus 8 partitions and 24 SRAMs (measured: 61,751
+       after synthesis, see Size)
 
 The partition is instantiated with no parameter override. Its sizing
 parameter ``TRACKER_ENTRIES`` was planned at 48 and may lie between 8 and 64.
@@ -718,6 +719,127 @@ The register slices then moved into the row between the partition band and
 the SRAM band, over their own columns, and the row grew from 15.12 to
 33.75 um (run t03). The die is 658.26 x 371.52 um with a core of 656.1 x
 369.36 um, and cells, SRAMs and partitions fill 62.2% of it at placement.
+
+Size
+~~~~
+
+The top's own logic came to 56,570 cells after synthesis at the RTL freeze,
+and to 61,751 after the read capture gained its ``low_capture`` stage
+(6bcecca), against the 33,000 that the first plan gave it. The 18,863
+registers of the freeze (21,423 now) explain nearly all of it. The kit's
+flops have an inverted output only, so each register has an inverter behind
+it, and a register with a load enable has a hold multiplexer (an AO32 gate).
+Registers, inverters and these multiplexers are 53,003 of the 56,538
+standard cells of the freeze.
+
+The flow's netlist of the top is flat and names only the registers after
+their unit. For the breakdown the RTL of commit bebfbdf was synthesized
+again with the same script and settings and every module kept, in a scratch
+run that is not part of the flow; it has 907 cells more than the flat
+netlist (inverters at module edges, and each register slice decoding the
+register bus alone).
+
+.. list-table:: Synthesized cells of the top by unit (bebfbdf, hierarchy kept)
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Registers
+   * - queue manager (``u_queue0`` to ``u_queue7``)
+     - 8
+     - 32,320 (4,040 each)
+     - 10,376
+   * - gearbox (``u_gearbox0`` to ``u_gearbox7``)
+     - 8
+     - 15,527
+     - 5,224
+   * - register slice (``u_regs.gen_slice[0]`` to ``[7]``)
+     - 8
+     - 5,145
+     - 1,096
+   * - pass-through (``u_pass_through``)
+     - 1
+     - 4,224
+     - 2,112
+   * - register file (``u_regs`` without its slices)
+     - 1
+     - 177
+     - 41
+   * - clock generator (``u_clock_gen``)
+     - 1
+     - 39
+     - 14
+   * - ``cta_top`` itself (input buffers, tie cells)
+     -
+     - 13
+     - 0
+   * - sum, hierarchy kept
+     -
+     - 57,445
+     - 18,863
+   * - flat netlist of the flow
+     -
+     - 56,538
+     - 18,863
+
+``make cta_port-cell-counts`` and ``make cta_top-cell-counts``
+(``flow/scripts/cell_counts.tcl``) count each level's placed and final
+database by kind; a cell that can't be classed fails the count. Taps,
+fillers and decaps are not counted as placed logic. The figures are those of
+run 6 of t05, the layouts that the sign-off runs p08 and t06 judged.
+
+.. list-table:: Cells by kind
+   :header-rows: 1
+
+   * - Kind
+     - ``cta_port`` placed
+     - ``cta_port`` final
+     - ``cta_top`` placed
+     - ``cta_top`` final
+   * - logic from synthesis
+     - 32,315
+     - 32,178
+     - 61,606
+     - 61,605
+   * - tie cells and scan chain ends
+     - 16
+     - 16
+     - 63
+     - 61
+   * - port buffers
+     - 524
+     - 522
+     - 7,769
+     - 7,767
+   * - clock tree buffers
+     - 0
+     - 846
+     - 0
+     - 1,164
+   * - timing repair buffers and gates
+     - 2,831
+     - 2,948
+     - 44,741
+     - 96,278
+   * - hold delay cells
+     - 0
+     - 6,274
+     - 0
+     - 12,596
+   * - placed logic
+     - 35,686
+     - 42,784
+     - 114,179
+     - 179,471
+
+The requirements give about 290,000 cells for the whole design as placed,
+close to the sum of the two synthesis estimates (8 x 32,000 + 33,000). We
+measure 399,667 placed (38% over) and 521,743 after routing: 8 x 35,686 +
+114,179 and 8 x 42,784 + 179,471. Most of the excess is the top's repair
+buffers on the long data nets to the fabric ports and across the
+pass-through strips (44,741 at placement, 96,278 after routing), and the
+top's own logic at nearly twice its estimate.
 
 RTL freeze
 ~~~~~~~~~~

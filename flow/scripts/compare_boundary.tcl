@@ -32,6 +32,7 @@ if {[lsort [dict keys $view]] ne [lsort [dict keys $flat]]} {
 # partition copy. Paths to a top port compare by arrival, the others by slack.
 set out [open $output w]
 set failed 0
+set mismatched {}
 puts $out [format "%-10s %-6s %-9s %10s %10s %10s  %s" group check compared view flat "max diff" verdict]
 foreach key [lsort [dict keys $view]] {
   lassign $key group check
@@ -49,7 +50,8 @@ foreach key [lsort [dict keys $view]] {
       continue
     }
     if {$view_kind ne $flat_kind} {
-      error "$group $check $instance: the worst path ends at a $view_kind in the views and at a $flat_kind flat"
+      dict set mismatched $key "$instance: worst path ends at a $view_kind in the views, at a $flat_kind flat"
+      continue
     }
     set index [expr {$view_kind eq "port" ? 2 : 1}]
     set compared [expr {$view_kind eq "port" ? "arrival" : "slack"}]
@@ -59,6 +61,12 @@ foreach key [lsort [dict keys $view]] {
     set lower_is_worse [expr {$index == 1 || $check eq "hold"}]
     if {$worst_view eq "" || ($lower_is_worse ? $a < $worst_view : $a > $worst_view)} { set worst_view $a }
     if {$worst_flat eq "" || ($lower_is_worse ? $b < $worst_flat : $b > $worst_flat)} { set worst_flat $b }
+  }
+  if {[dict exists $mismatched $key]} {
+    incr failed
+    puts $out [format "%-10s %-6s %-9s %10s %10s %10s  %s" $group $check - - - - \
+      "DIFFER ([dict get $mismatched $key])"]
+    continue
   }
   if {$compared eq ""} {
     puts $out [format "%-10s %-6s %-9s %10s %10s %10s  %s" $group $check - - - - "no path"]
