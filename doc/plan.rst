@@ -1070,7 +1070,20 @@ the period.
    * - static IR drop
      - 3% per rail, 2.0% top and 1.0% partition
 
-The port budgets are listed in the integration notes.
+The port budgets are listed in the integration notes. A partition's
+budgets follow from the top's: at an output, the top's budget plus the
+top's wire and buffer to the port (30 ps) and the offset between the
+partition's mean register clock arrival and the top's reference register
+(10 ps); at an input from a top register, the same amounts taken off. Flat
+timing of the routed levels (t05 run 6, ``make cta_top-flat-clocks-SS``)
+puts the eight partitions' mean ``clk_core`` arrivals at 716 to 747 ps
+against 729.5 ps over all 94,062 registers, so the offset lies within
++-18 ps, and the budgets stand. The partition's timing views agree with
+flat timing within 5.6 ps at SS and 2.0 ps at FF on every functional pin
+group (``make cta_top-views``, ``runs/views/``). The views do not see
+``scan_en`` held at 0 inside the partition, so at the top they keep the
+scan ports' arcs, which flat timing blocks, and they leave out the removal
+checks of the partition's reset inputs, which flat timing keeps.
 
 DFT
 ---
