@@ -144,10 +144,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx*]
 # The FIFO pointers between clk_rxN and clk_core are Gray coded and pass two-flop synchronizers. Their
 # delay is bounded to half a cycle, so that no two pointer bits land a whole cycle apart, and hold is not
 # checked across the asynchronous boundary. These paths exist only where the partitions are timed flat.
+# Towards clk_rx the bound names the read pointer's synchronizer, so that the port reset keeps its
+# core cycle above.
 if {[get_property [get_cells u_port0] is_hierarchical]} {
   for {set port 0} {$port < 8} {incr port} {
     set_max_delay -ignore_clock_latency 320 -from [get_clocks clk_rx$port] -to [get_clocks clk_core]
-    set_max_delay -ignore_clock_latency 320 -from [get_clocks clk_core] -to [get_clocks clk_rx$port]
+    set_max_delay -ignore_clock_latency 320 -from [get_clocks clk_core] \
+      -to [get_cells u_port$port/u_rx_fifo.u_read_gray_sync.first_stage*]
     set_false_path -hold -from [get_clocks clk_rx$port] -to [get_clocks clk_core]
   }
 }
