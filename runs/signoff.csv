@@ -1,16 +1,16 @@
 name,figure,value
 cta_port,bench_cycles,3000
 cta_port,bench_sustained_gbps,199.952
-cta_port,cell_area_um2,7970.46
+cta_port,cell_area_um2,7950.75
 cta_port,core_area_um2,10074.4
 cta_port,die_area_um2,10553.6
 cta_port,excepted_endpoints,308
-cta_port,exceptions,11
-cta_port,hold_slack_ns,-0.00536
+cta_port,exceptions,13
+cta_port,hold_slack_ns,0.0091
 cta_port,max_delays_ns,0.96
 cta_port,period_ns,0.64
-cta_port,power_mw,19.6964
-cta_port,setup_slack_ns,0.016794
+cta_port,power_mw,19.7133
+cta_port,setup_slack_ns,0.020208
 cta_port,synth_cells,32779
-cta_port,timed_endpoints,64923
-cta_port,wire_length_um,239679
+cta_port,timed_endpoints,39304
+cta_port,wire_length_um,239774
