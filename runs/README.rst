@@ -142,3 +142,26 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0 (502 of 2,508 windows)
      - 21,292
      - `t04 <t04_top_signoff.rst>`_
+   * - t05
+     - ``cta_top``
+     - 5a68746
+     - six layouts to detailed route (routed check, with views)
+     - -19.1 (SS, run 6); with the committed functional constraints the
+       partitions' scan ports fail (see record)
+     - see record
+     - +26.9 (SS), +8.3 (FF)
+     - none
+     - 0
+     - see record
+     - `t05 <t05_top_closure.rst>`_
+   * - p08
+     - ``cta_port``
+     - 5a68746
+     - sign-off run, recorded: SIGNOFF PASS
+     - +20.2
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 7,951
+     - `p08 <p08_partition_pass.rst>`_
