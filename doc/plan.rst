@@ -867,6 +867,21 @@ it:
 After the freeze an RTL change needs a reason from a report, a review finding
 or a failing test, and the README names it.
 
+Two changes followed, each for a cause that the layout showed:
+
+- 6bcecca, ``cta_queue_manager``: the low half of a read waits in
+  ``low_capture`` and moves to the read capture with the high half, so the
+  capture changes only between ``clk_qtr`` edges. The cause was about 20,000
+  hold delay cells on the read capture's paths into the gearbox (t04, t05).
+  The assertion ``read_capture_between_quarter_edges`` in ``cta_top``
+  checks it.
+- ae2c7fb, ``cta_clock_gen``: an assertion alone,
+  ``port_delay_released_at_zero``, on which the constraints leave out the
+  removal checks from the core reset synchronizer into the port reset delay
+  (about 50 hold buffers on that path, t05).
+
+The bench, coverage and mutants ran again on both (p08, t06).
+
 - A partition fills the south part of its column. Above it, from west to
   east, sit the header SRAM in orientation MY, the logic channel of about
   29 um, and the two data banks stacked in orientation R0. The SRAM pins are
