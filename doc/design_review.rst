@@ -118,7 +118,10 @@ change of 6bcecca, and have not been run since.
        pin, and ``test_mode`` is a partition pin.
      - flat timing at FF and SS from ``phy_*`` into the FIFO on ports 0, 3
        and 7, with each port's ``clk_rx`` latency. Run t04: hold +54.9 ps at
-       SS and +32.7 ps at FF, setup +51.8 ps at SS
+       SS and +32.7 ps at FF, setup +51.8 ps at SS. On the layouts with the
+       top's port buffers (t05 run 6, ``make cta_top-flat-timing``): hold
+       +93.9 ps at SS and +49.4 ps at FF, setup +12.4 ps at SS and
+       +202.2 ps at FF
    * - R6
      - ``rst_rxN_n`` alone asserted the two thousand flops of the aligner
        and flit buffer asynchronously. They see the edge tens of picoseconds
