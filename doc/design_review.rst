@@ -254,5 +254,9 @@ change of 6bcecca, and have not been run since.
      - The top's IR analysis loads each partition's M5 supply pins with that
        partition's own power from its workload run.
      - the top's sign-off IR check. Run t04: VDD 3.54% and VSS 3.67%
-       against 2%, then 3.52% and 3.65% with the wider M5 straps (open). We
-       did not check how the run loads the partitions' supply pins
+       against 2%, then 3.52% and 3.65% with the wider M5 straps. Run t06:
+       the power check counts each ``cta_port`` at the 19.71 mW of its own
+       run (p08) in the top's 423.9 mW, and the IR check's worst points
+       (30.2 mV, 4.80% VDD and 4.79% VSS) lie at the middle of each
+       partition's M5 supply pins, where that current is drawn. The case's
+       fix holds; the drop itself is open

@@ -165,3 +165,14 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 7,951
      - `p08 <p08_partition_pass.rst>`_
+   * - t06
+     - ``cta_top``
+     - 5a68746
+     - sign-off run 2, recorded: 25 pass, 4 open
+     - -162 (shift SS), -28.4 (func SS)
+     - see record
+     - -38 (shift FF), +4.1 (func FF)
+     - none
+     - 0 (502 of 2,508 windows)
+     - 22,113
+     - `t06 <t06_top_signoff.rst>`_
