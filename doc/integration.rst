@@ -358,25 +358,19 @@ M7 is outside these 3%.
      - 2.0% (12.6 mV)
      - the M7 pins to the top's cells, the SRAM pins and each partition's M5
        supply pins
-     - 3.54% VDD and 3.67% VSS, then 3.52% and 3.65% with wider M5 straps
-       in a partial run (t04)
+     - 4.80% VDD and 4.79% VSS, worst at the middle of each partition's
+       supply pins (t06)
    * - ``cta_port``
      - 1.0% (6.3 mV)
      - the partition's M5 supply pins to its cells
-     - 0.42% (p07)
+     - 0.45% VDD, 0.33% VSS (p08)
 
-The current that the chip grid must carry has not been measured for the
-whole block. From the runs it adds up to about 363 mW at SS, about 577 mA at
-0.63 V:
-
-- the top's own cells, 53.7 mW (t04, from the report of sign-off run 1,
-  260.6 mW in all less 206.9 mW in the macros)
-- the SRAMs, 152 mW (Bravoite-CTA plan, section "Layers and power", an
-  estimate for the kit's abstract SRAM model)
-- the partitions, 8 x 19.7 mW (p07, workload at SS)
-
-The top's sign-off run counted only 54.9 mW for the eight partitions, as
-their Liberty views state, so its IR drop leaves out most of their current.
+The top's sign-off run t06 puts the whole block at 423.9 mW at SS on the
+``workload`` run, about 673 mA at 0.63 V: each partition counted at the
+19.71 mW of its own run (p08), the SRAMs at the powers that their views and
+``signoff/cta_top.limits.toml`` state (364.7 mW of macros in all, the
+partitions included), and the top's own cells. The SRAM figures are
+estimates for the kit's abstract model.
 
 Credit interface
 ----------------
@@ -506,29 +500,21 @@ last written. It says "no sign-off run" for a view that no run read.
 Open items
 ----------
 
-Neither level is signed off. The partition's whole run 4 (p07) failed only
-on shift-mode hold, -5.4 ps at FF on three Gray pointer synchronizer inputs,
-which the layout now repairs in that mode. No whole run of the relaid
-partition is recorded. ``signoff/pending`` lists what fails at the top:
+The partition is signed off (p08). The top is not: its whole run t06 leaves
+these open, as ``signoff/pending`` lists them:
 
-- ``cta_top`` slack: functional setup -15.7 ps at SS on four AXI register
-  inputs, shift setup -1.38 ns at SS from ``scan_en``, shift hold -17 ps at TT,
-  and in flat timing -217 ps at SS on the partitions' ``qw_*`` and ``crd_*``
-  outputs (t03, t04).
-- ``cta_top`` IR drop 3.52% and 3.65% against 2% (t04).
-- ``cta_top`` clocks: port skew of the ``phase_*`` registers and 149 ps of
-  clock slew at the ``clk_qtr`` divider (t04).
-- ``cta_top`` electrical: 1,043 PHY and credit ports without a buffer at the
-  top in sign-off run 1 (t04). 84ed6fe adds input buffers there, which no
-  sign-off run has judged yet.
-- No whole run of the top is recorded in ``runs/signoff.csv``.
+- ``cta_top`` slack: functional setup -28.4 ps at SS from ``scan_in[0..7]``
+  into the partitions and -4.9 ps at ``scan_out[7]``; shift setup -162 ps at
+  SS into the register slices' falling-edge chain heads; shift hold -20 ps
+  at SS and -38 ps at FF.
+- ``cta_top`` IR drop 4.80% and 4.79% against 2%.
+- ``cta_top`` clocks: port skew of 239 ps between the two ``phase_*``
+  registers.
+- ``cta_top`` electrical: 11 ``crd_*`` outputs without a top buffer.
 
 These have not been measured:
 
-- Any figure of the layouts built since the last sign-off runs, among them
-  the top with the input buffers of 84ed6fe. Those runs judged earlier
-  layouts, so a hand-off of these carries the flow's netlist, SPEF and
-  database, and its manifest says so.
-- Clock arrival across the hierarchy at FF, and the block's total power. The
-  current above is a sum of figures from separate runs.
-- The top's IR drop with each partition's own power on its supply pins.
+- Clock arrival across the hierarchy at FF.
+- A layout built after the runs p08 and t06 carries the flow's netlist,
+  SPEF and database into the hand-off until a sign-off run reads it, and the
+  manifest says so.
