@@ -41,6 +41,11 @@ set_input_delay {*}$core_outside -max 2000 [all_inputs -no_clocks]
 set_input_delay {*}$core_outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core_outside -max 2000 [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]
+# The top's own chains start on falling-edge registers, the register slices' and SRAM input registers
+# at the bottom of each column, so their scan inputs count from the falling edge.
+set top_chains [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set_input_delay {*}$core_outside -clock_fall -max 2000 $top_chains
+set_input_delay {*}$core_outside -clock_fall -min 0 $top_chains
 
 # RESETS
 # The resets keep the functional budget, within the one core cycle that bounds them below. rst_n
