@@ -472,16 +472,17 @@ while the views were written.
        database and written with every object named
 
 The committed constraints count port budgets from the register nearest the
-mean clock arrival, which a helper of the sign-off installation picks at each
-corner. The hand-off constraints name that register as ``-reference_pin`` and
-source no file. The register differs from corner to corner, and with one
-register for every corner the read-back check below failed on the partition,
-so each corner has a file of its own. The comments of the committed file stay
-above each command, the reasons of every exception among them. As in the
-committed files the clocks are ideal, so a session on the routed database
-adds ``set_propagated_clock [all_clocks]``. The bounds on the partitions' FIFO
-crossings, which ``constraints/cta_top.func.sdc`` applies only when the
-partitions are timed flat, are not in the top's file.
+mean clock arrival, which the port budget procedures of the sign-off
+installation pick at each corner. The hand-off constraints name that
+register as ``-reference_pin`` and source no file. The register differs
+from corner to corner, and with one register for every corner the read-back
+check below failed on the partition, so each corner has a file of its own.
+The comments of the committed file stay above each command, the reasons of
+every exception among them. As in the committed files the clocks are ideal,
+so a session on the routed database adds ``set_propagated_clock
+[all_clocks]``. The bounds on the partitions' FIFO crossings, which
+``constraints/cta_top.func.sdc`` applies only when the partitions are timed
+flat, are not in the top's file.
 
 Each hand-off SDC is read back on the final database at its corner. The
 database is timed once with the committed file and once with the hand-off

@@ -18,8 +18,8 @@ read_spef $::env(STANDALONE_SPEF)
 set ::clock_tree_built 1
 
 # COMMAND CLASSES
-# Constraint commands are written out with their objects named. Tcl, queries and the helper that
-# resolves the mean arrival are left behind. Any other command stops the writer.
+# Constraint commands are written out with their objects named. Tcl, queries and the procedures that
+# resolve the mean arrival are left behind. Any other command stops the writer.
 set constraint_commands {
   set_units create_clock create_generated_clock set_clock_uncertainty set_clock_latency
   set_clock_transition set_propagated_clock set_clock_groups set_clock_sense set_sense
@@ -36,16 +36,16 @@ set passed_commands {
   all_inputs all_outputs all_clocks all_registers get_name get_full_name current_design
   at_mean_arrival mean_clock_arrival
 }
-set helper /opt/signoff/sdc.tcl
+set budget_script /opt/signoff/sdc.tcl
 
 # TRACE OF THE COMMITTED FILE
 # Every command written in the file itself is kept with its line and its words after substitution,
-# once for each time it runs (loops included). Commands run inside the helper or inside another
+# once for each time it runs (loops included). Commands run inside the budget script or inside another
 # command are not in the file, so their frame names another file or another command.
 set steps {}
 set refusals {}
 proc record_step {command operation} {
-  global committed constraint_commands passed_commands helper steps refusals
+  global committed constraint_commands passed_commands budget_script steps refusals
   if {[info level] != 2} return
   set frame [info frame -2]
   if {[dict get $frame type] ne "source" || [dict get $frame file] ne $committed} return
@@ -53,7 +53,7 @@ proc record_step {command operation} {
   if {![regexp {^\s*(\S+)} [dict get $frame cmd] -> written] || $written ne $name} return
   set line [dict get $frame line]
   if {$name eq "source"} {
-    if {[file normalize [lindex $command 1]] ne $helper} {
+    if {[file normalize [lindex $command 1]] ne $budget_script} {
       lappend refusals "line $line sources [lindex $command 1], whose commands would not be written"
     }
   } elseif {$name in $constraint_commands} {

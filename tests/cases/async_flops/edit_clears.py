@@ -8,16 +8,16 @@ STATEMENT = re.compile(r"^(\s*)(\w+)(\s+)\\(\S+)(\s*)\((.*)\)\s*$", re.S)
 
 
 def find(statements, register):
-    """Statement index and match of each instance of REGISTER, copies made by the layout included"""
+    """Statement index and match of the one instance of REGISTER"""
     found = []
     for index, statement in enumerate(statements):
         match = STATEMENT.match(statement)
         # The layout names a tie cell after the flop that it serves, so tie cells are passed by.
         if match and match.group(4).split("$", 1)[0] == register and not match.group(2).startswith("TIE"):
             found.append((index, match))
-    if not found:
-        sys.exit(f"edit_clears.py: no instance of register {register}")
-    return found
+    if len(found) != 1:
+        sys.exit(f"edit_clears.py: {len(found)} instances of register {register}")
+    return found[0]
 
 
 def pin_net(connections, pin):
@@ -48,17 +48,17 @@ def main():
         sys.exit("edit_clears.py: no tie-high cell")
 
     if args.drop:
-        for index, match in find(statements, args.drop):
-            connections = re.sub(r"\.(RESETN|SETN)\s*\([^()]*\)", lambda pin: f".{pin.group(1)}({tie})", match.group(6))
-            if connections == match.group(6):
-                sys.exit(f"edit_clears.py: {args.drop} has no clear or set pin")
-            statements[index] = statement_text(match, match.group(2), connections)
+        index, match = find(statements, args.drop)
+        connections = re.sub(r"\.(RESETN|SETN)\s*\([^()]*\)", lambda pin: f".{pin.group(1)}({tie})", match.group(6))
+        if connections == match.group(6):
+            sys.exit(f"edit_clears.py: {args.drop} has no clear or set pin")
+        statements[index] = statement_text(match, match.group(2), connections)
 
     if args.add:
         register, source = args.add.split(":")
-        _, source_match = find(statements, source)[0]
+        _, source_match = find(statements, source)
         source_net = pin_net(source_match.group(6), "QN") or pin_net(source_match.group(6), "Q")
-        index, match = find(statements, register)[0]
+        index, match = find(statements, register)
         pins = {pin: pin_net(match.group(6), pin) for pin in ("CLK", "D", "QN")}
         if source_net is None or None in pins.values():
             sys.exit(f"edit_clears.py: {register} needs CLK, D and QN, and {source} an output")
