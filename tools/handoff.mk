@@ -6,7 +6,7 @@ HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_CHECK_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_THREADS ?= 4
 HANDOFF_LAYPNR = $(LAYPNR) -no_init -threads $(HANDOFF_THREADS) -exit
-HANDOFF_HELPER ?= /opt/signoff/sdc.tcl
+HANDOFF_BUDGET_SCRIPT ?= /opt/signoff/sdc.tcl
 HANDOFF_SIGNOFF ?= build/signoff
 
 # FINAL DATABASES
@@ -86,10 +86,10 @@ endef
 
 # STANDALONE CONSTRAINTS
 # Each mode's committed constraints, traced on the final database at one corner and written with every
-# helper's result resolved to names. $(1) is the level, $(2) the mode and $(3) the corner.
+# mean-arrival reference resolved to a register. $(1) is the level, $(2) the mode and $(3) the corner.
 define standalone_sdc_stamp
 $$(HANDOFF_WORK)/stamps/$(1).$(2).sdc.sha256: FORCE
-	@$$(call write_stamp,$$@,constraints/$(1).$(2).sdc $$(HANDOFF_HELPER) flow/scripts/write_standalone_sdc.tcl)
+	@$$(call write_stamp,$$@,constraints/$(1).$(2).sdc $$(HANDOFF_BUDGET_SCRIPT) flow/scripts/write_standalone_sdc.tcl)
 endef
 
 define standalone_sdc
