@@ -1,13 +1,13 @@
 source [file dirname [info script]]/columns.tcl
 
 # PARTITION PORTS
-# A port that only meets a partition pin runs straight up to it over 4 um. An input keeps the buffer
-# that port buffering gave it, placed in the rows under its partition (regions.tcl) at its port, in pin
-# order, and fixed; its two nets are kept from repair, so that no repeater joins them. An output leaves
-# the partition through the partition's own buffer, so its top buffer is removed.
+# A port that only meets a partition pin runs straight up to it over 4 um. It keeps the buffer that
+# port buffering gave it, placed in the rows under its partition (strip_rows.tcl) at its port, in pin
+# order, and fixed; its two nets are kept from repair, so that no repeater joins them. Outputs keep
+# theirs too: without them, sign-off's electrical check found 11 credit outputs that meet the
+# partition's logic with no buffer between (whole run t06).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set removed {}
 set kept {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -28,17 +28,9 @@ foreach bterm [$block getBTerms] {
     lappend partitions [expr {[[$inst getMaster] getName] eq "cta_port" ? [$inst getName] : ""}]
   }
   if {[llength $partitions] != 1 || [lindex $partitions 0] eq ""} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    lassign [$bterm getFirstPinLocation] found x
-    lappend kept [list [lindex $partitions 0] $x $buffer $net $far_net]
-  } else {
-    lappend removed [$buffer getName]
-  }
+  lassign [$bterm getFirstPinLocation] found x
+  lappend kept [list [lindex $partitions 0] $x $buffer $net $far_net [$bterm getName]]
 }
-if {[llength $removed]} {
-  remove_buffers {*}$removed
-}
-utl::info FLW 951 "[llength $removed] output buffers removed on partition ports."
 
 # Each buffer takes the free place nearest its port's x in the strip rows under its partition, the row
 # nearest the die edge when two are equally near. Taps are the only other cells in these rows.
@@ -70,7 +62,7 @@ proc free_at {intervals x width} {
 }
 
 foreach entry [lsort -integer -index 1 $kept] {
-  lassign $entry partition port_x buffer net far_net
+  lassign $entry partition port_x buffer net far_net port
   set best {}
   set rank 0
   foreach row $strip_rows {
@@ -108,9 +100,16 @@ foreach entry [lsort -integer -index 1 $kept] {
   $buffer setPlacementStatus FIRM
   dict lappend taken $y [list $x [expr {$x + $width}]]
   set_dont_touch [get_cells [$buffer getName]]
-  set_dont_touch [get_nets [list [$net getName] [$far_net getName]]]
+  # In shift the partitions' scan inputs count from the mean arrival that the divided registers set,
+  # and missed hold at the partitions by up to 37 ps at FF (whole run t06), so the net from the buffer
+  # to the partition is left to hold repair.
+  if {[string match scan_in* $port]} {
+    set_dont_touch [get_nets [$net getName]]
+  } else {
+    set_dont_touch [get_nets [list [$net getName] [$far_net getName]]]
+  }
 }
-utl::info FLW 952 "[llength $kept] input buffers of partition ports placed under their partitions."
+utl::info FLW 952 "[llength $kept] buffers of partition ports placed under their partitions."
 
 source [file join [file dirname [info script]] .. scripts port_buffers.tcl]
 
