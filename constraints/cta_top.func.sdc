@@ -108,6 +108,17 @@ set_output_delay {*}$half_outside -min 0 $top_outputs
 set_input_delay {*}$half_outside -clock_fall -max 512 $top_chains
 set_input_delay {*}$half_outside -clock_fall -min 0 $top_chains
 
+# The scan ports carry data only in shift. Here scan_en is held at 0: every scan flop then takes its
+# functional input, and each chain's last gate holds scan_out at 0. In the RTL, scan_in has no load and
+# scan_out is tied to 0 (the chains are stitched in the layout), and the equivalence check of each
+# level, which holds scan_en at 0, proves the netlist equal to it (make cta_port-equivalence,
+# cta_top-equivalence), so no value on scan_in reaches a register or an output in this mode. Flat
+# timing blocks these paths through scan_en; the partitions' views keep them whatever scan_en is, and
+# timed by the functional budgets they failed at the partitions' scan_in (whole run t06). Their setup
+# is therefore timed in the shift mode alone; their hold stays timed here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # RESETS
 # rst_n enters only the core reset synchronizer of cta_clock_gen, which runs with the dividers on an
 # early tap of the clk_core tree (flow/cta_top/route/clock_gen_detach.tcl), so its budget counts from
