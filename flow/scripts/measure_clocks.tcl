@@ -87,6 +87,42 @@ dict for {clock by_scope} $scopes {
     }
   }
 }
+
+# PORT REGISTERS
+# Registers on a path from a data input or to an output of this level, each against the mean arrival
+# of all registers of its clock. The registers listed apart are left out of both the port registers and
+# the mean, and so are macros. On a level's own database a partition's clock pin is no register; in
+# the flat measurement the partitions' registers count like the top's.
+set port_cells {}
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  set name [get_full_name $pin]
+  if {[string first / $name] >= 0} {
+    dict set port_cells [string range $name 0 [expr {[string last / $name] - 1}]] 1
+  }
+}
+say "\nPort registers (ps): their arrival against the mean arrival of their clock's registers"
+say [format "%-10s %9s %8s %8s  %s" clock registers mean worst register]
+dict for {clock pins} $arrivals {
+  lassign [time_spread [dict values $pins]] count low mean high
+  set worst -1.0
+  set worst_pin ""
+  set ports 0
+  dict for {name time} $pins {
+    set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {![dict exists $port_cells $cell]} continue
+    incr ports
+    if {abs($time - $mean) > $worst} {
+      set worst [expr {abs($time - $mean)}]
+      set worst_pin $name
+    }
+  }
+  if {$ports} {
+    say [format "%-10s %9d %8.1f %8.1f  %s" $clock $ports $mean $worst $worst_pin]
+    dict set measured port_skew $clock [list $worst $design]
+  }
+}
+
 set left [dict get $found left]
 say "left out: [join [lmap {reason count} $left { string cat "$count $reason" }] {, }]"
 foreach reason {"several clocks" "unclear edge"} {
@@ -150,7 +186,7 @@ foreach line [split [read $targets] \n] {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#" || [lindex $line 0] eq "apart"} continue
   if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]
-    || [lindex $line 0] ni {skew insertion partition_skew slvt_share cell_utilization core_utilization}} {
+    || [lindex $line 0] ni {skew insertion partition_skew port_skew slvt_share cell_utilization core_utilization}} {
     lappend failures "unreadable target line: $line"
     continue
   }
