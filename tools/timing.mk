@@ -175,7 +175,7 @@ timing-cases:
 	  TIMING_BUILD=$(TIMING_BUILD)/cases > $(TIMING_BUILD)/cases/tight_targets.out 2>&1; then \
 	  echo "FAIL: the partition's clocks passed limits cut below its figures"; exit 1; fi
 	@for text in "skew of clk_core in cta_port" "skew of clk_rx in cta_port" "insertion of clk_core in cta_port" \
-	  "skew of clk_half was not measured"; do \
+	  "port_skew of clk_core in cta_port" "skew of clk_half was not measured"; do \
 	  grep -q "$$text" $(TIMING_BUILD)/cases/tight_targets.out || { echo "FAIL: no '$$text'"; exit 1; }; \
 	done
 	@echo "pass: the partition's clocks fail limits cut below its figures"
