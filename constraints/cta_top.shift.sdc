@@ -36,14 +36,24 @@ set core_outside [at_mean_arrival clk_core]
 
 # PORTS
 # 40% of the shift cycle in and out. The PHY clocks reach nothing in this mode, but as inputs they
-# still get a budget.
-set_input_delay {*}$core_outside -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$core_outside -min 0 [all_inputs -no_clocks]
+# still get a budget. Each input gets one budget: once the clock tree is built, an input delay counts
+# from a reference pin, and the timer can then neither replace nor unset it, so the resets and the
+# top's chain heads, whose budgets follow, are left out of this set.
+set top_chain_names {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {![string match rst*_n $name] && [lsearch -exact $top_chain_names $name] < 0} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay {*}$core_outside -max 2000 $shift_inputs
+set_input_delay {*}$core_outside -min 0 $shift_inputs
 set_output_delay {*}$core_outside -max 2000 [all_outputs]
 set_output_delay {*}$core_outside -min 0 [all_outputs]
 # The top's own chains start on falling-edge registers, the register slices' and SRAM input registers
 # at the bottom of each column, so their scan inputs count from the falling edge.
-set top_chains [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set top_chains [get_ports $top_chain_names]
 set_input_delay {*}$core_outside -clock_fall -max 2000 $top_chains
 set_input_delay {*}$core_outside -clock_fall -min 0 $top_chains
 
@@ -54,6 +64,7 @@ set_input_delay {*}$core_outside -clock_fall -min 0 $top_chains
 set_input_delay -clock clk_core -max 256 [get_ports rst_n]
 set_input_delay -clock clk_core -min 0 [get_ports rst_n]
 set_input_delay {*}$core_outside -max 256 [get_ports {rst_rx*_n}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rst_rx*_n}]
 
 # The resets assert asynchronously and are released through a synchronizer in every domain they reach,
 # so their release is not held to a hold check. The bound keeps both clock latencies, because the input
