@@ -176,3 +176,14 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0 (502 of 2,508 windows)
      - 22,113
      - `t06 <t06_top_signoff.rst>`_
+   * - p09
+     - ``cta_port``
+     - ec492a9
+     - sign-off run again on the rebuilt layout: PASS
+     - +20.2
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 7,950.8
+     - `p09 <p09_partition_again.rst>`_
