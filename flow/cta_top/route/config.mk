@@ -29,7 +29,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/route/clock_wires.tcl
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route/post_route.tcl
 export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
-export ROUTE_SETUP_MARGIN = 5
+# Sign-off's extraction read the partitions' qw_data outputs into the queues' bank registers 11 ps
+# slower at SS than the flow's own did (record t07, run 6: -6.4 ps in sign-off, +4.6 ps in the
+# routed check), so setup is repaired after routing with 20 ps in hand.
+export ROUTE_SETUP_MARGIN = 20
+# The delay cell that flow/cta_top/route/scan_hold_eco.tcl puts ahead of each partition's scan_in.
+export SCAN_HOLD_CELL = HB4xp67_ASAP7_75t_R
 
 # GDS
 # The partition's own GDS is merged in at each of its eight places.

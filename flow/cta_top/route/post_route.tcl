@@ -1,2 +1,3 @@
 source [file join [file dirname [info script]] .. .. scripts route post_route.tcl]
+source [file join [file dirname [info script]] scan_hold_eco.tcl]
 source [file join [file dirname [info script]] drc_repair.tcl]
