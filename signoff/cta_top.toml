@@ -68,6 +68,15 @@ from = ["u_clock_gen.port_reset_delay[3]"]
 to = ["u_port*.rst_n"]
 reason = "the port reset, released on clk_core after the divided domains, enters each partition's rst_n pin, which the partition releases through a synchronizer in each of its domains"
 
+# The partitions' scan inputs are used only in shift. The functional mode holds scan_en at 0, where each
+# partition's first chain flop takes its D input, so the functional constraints leave scan_in without a
+# setup check (constraints/cta_top.func.sdc, with its proof) and the shift mode times it against clk_core.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+reason = "scan_in reaches each partition's scan input, which only the shift mode uses and times against clk_core; the functional mode holds scan_en at 0, so its constraints give scan_in no setup check"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
