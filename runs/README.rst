@@ -187,3 +187,25 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 7,950.8
      - `p09 <p09_partition_again.rst>`_
+   * - t07
+     - ``cta_top``
+     - f90dd62
+     - detailed route, seven layout runs
+     - +10.4 (routed check, SS)
+     - 0
+     - +3.6 (FF)
+     - none
+     - 0
+     - 22,089.9
+     - `t07 <t07_top_closure.rst>`_
+   * - t08
+     - ``cta_top``
+     - f90dd62
+     - sign-off run 3, recorded: 28 pass, clocks open (tool row)
+     - +4.5
+     - 0
+     - +9.0
+     - none
+     - 0 (502 of 2,508 windows)
+     - 22,089.9
+     - `t08 <t08_top_signoff.rst>`_
