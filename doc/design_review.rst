@@ -15,32 +15,31 @@ corrupts data, hangs a port, or lets a sign-off check pass falsely, and minor
 when it only costs margin or corrects a count.
 
 The last column names the bench runs, models, checks and layout runs that
-cover each row, with their result on the current design. "Now" marks a result
-that we ran on the RTL of ae2c7fb and on the final netlists in ``build/``.
-Those netlists are the layout of 7f107ce (run 6 of t03), made before the RTL
-changes of 6bcecca and ae2c7fb. These were run now:
+cover each row, with their result on the current design: the RTL of ae2c7fb
+(unchanged since), the partition's layout of p08 and p09 and the top's
+layout of run 7 of t07 (flow of f90dd62). On that design these were run:
 
-- the twelve bench runs in Verilator and in the four-state simulator
-  (``make sim``), which all pass, with every design assertion holding in the
-  four-state runs,
-- both Murphi models (``make model``), which find no error,
+- the sign-off command's bench, coverage, mutants and gatesim checks at both
+  levels (p09, and the top's whole run t08), which run the bench on the RTL
+  and on the synthesized and final netlists,
 - the own checks of ``tools/checks.mk`` (``make checks``), which pass while
-  each of their bad inputs fails as expected, and the four-state reset of the
-  final netlists (``make reset-x-netlist`` with ``RESET_X_NETLISTS`` naming
-  them), which passes.
+  each of their bad inputs fails as expected: the divider phase on the RTL
+  and on the top's final netlist (``make divider-phase-netlist``), the
+  bench's ``port_reset``, ``hunt`` and ``block_reset`` runs with checks
+  bound inside each partition (``make reset-release``), the listing of
+  asynchronously cleared flops in both final netlists (``make async-flops``)
+  and the scan shift checks; and the four-state reset of both final
+  netlists (``make reset-x-netlist`` with ``RESET_X_NETLISTS`` naming them),
+  which passes,
+- on the top's layout, ``make cta_top-flat-timing``,
+  ``make cta_top-flat-clocks``, ``make cta_top-clocks`` and
+  ``make cta_top-views`` (record t07).
 
-The own checks added for the resets and the divider are the bench's
-``port_reset``, ``hunt`` and ``block_reset`` runs with checks bound inside
-each partition (``make reset-release``), the listing of asynchronously cleared
-flops in both final netlists (``make async-flops``) and the divider phase on
-the top's final netlist (``make divider-phase-netlist``). Verification,
-section "Own checks", describes them.
-
-Every layout and timing figure comes from an earlier run recorded in
-``runs/`` and was not run again. These runs are t01, t02, t03 and t04 for the
-top, and p01, p02 and p07 for the partition. The sign-off bench, coverage and
-mutation checks passed at both levels in t04 and p07, before the read capture
-change of 6bcecca, and have not been run since.
+Verification, section "Own checks", describes the own checks. The twelve
+bench runs of ``make sim`` and the Murphi models (``make model``) were last
+run on the RTL of ae2c7fb, where all passed and the models found no error;
+they were not run again on these layouts. Figures of the earlier layout runs
+t01 to t06 and p01 to p08 are quoted from their records in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +120,8 @@ change of 6bcecca, and have not been run since.
        SS and +32.7 ps at FF, setup +51.8 ps at SS. On the layouts with the
        top's port buffers (t05 run 6, ``make cta_top-flat-timing``): hold
        +93.9 ps at SS and +49.4 ps at FF, setup +12.4 ps at SS and
-       +202.2 ps at FF
+       +202.2 ps at FF. Now (t07 run 7): hold +92.8 ps at SS and +48.9 ps at
+       FF, setup +16.4 ps at SS and +204.6 ps at FF, no failing PHY input
    * - R6
      - ``rst_rxN_n`` alone asserted the two thousand flops of the aligner
        and flit buffer asynchronously. They see the edge tens of picoseconds
@@ -258,5 +258,7 @@ change of 6bcecca, and have not been run since.
        the power check counts each ``cta_port`` at the 19.71 mW of its own
        run (p08) in the top's 423.9 mW, and the IR check's worst points
        (30.2 mV, 4.80% VDD and 4.79% VSS) lie at the middle of each
-       partition's M5 supply pins, where that current is drawn. The case's
-       fix holds; the drop itself is open
+       partition's M5 supply pins, where that current is drawn. Run t08, on
+       the grid of 9bc5e6e (M7 straps every 10.8 um, two more M6 pairs over
+       each partition's middle): VDD 1.37% and VSS 1.47% against 2%, each ``cta_port`` again counted
+       at its own run's 19.71 mW (p09). Now: pass

@@ -56,34 +56,34 @@ late as the block's, or the chip must add hold delay on its side of the
 boundary. The plan's targets are 650 ps on ``clk_core`` and 765 ps on the
 divided clocks, from the ``clk_core`` pin. They are missed at SS.
 
-.. list-table:: Register clock arrival from the clock pin
+.. list-table:: Register clock arrival from the clock pin (t07 run 7)
    :header-rows: 1
 
    * - Clock
-     - SS, across the hierarchy (t04)
-     - SS, the top's own registers (t03, run 6)
-     - FF, the top's own registers, latest (t03, run 6)
+     - SS, across the hierarchy
+     - SS, the top's own registers
+     - FF, across the hierarchy
    * - ``clk_core``
-     - 648 to 764 ps over 94,062 registers
-     - 638 to 652 ps, mean 647 ps
-     - 365 ps
+     - 688.9 to 762.8 ps over 94,062 registers, mean 721.8 ps
+     - 710.8 to 711.1 ps (6 registers)
+     - 381.4 to 443.1 ps, mean 410.3 ps
    * - ``clk_half``
-     - 794 to 850 ps
-     - 804 to 875 ps, mean 825 ps
-     - 478 ps
+     - 772.2 to 830.3 ps, mean 799.5 ps
+     - 758.9 to 814.4 ps, mean 784.7 ps
+     - 408.3 to 448.2 ps
    * - ``clk_qtr``
-     - 775 to 835 ps
-     - 771 to 835 ps, mean 797 ps
-     - 457 ps
+     - 771.3 to 828.1 ps, mean 793.8 ps
+     - 764.2 to 819.9 ps, mean 783.3 ps
+     - 413.2 to 464.0 ps
    * - ``clk_rxN``
-     - 276 to 283 ps
+     - 275.2 to 282.6 ps
      - no register of the top
-     -
+     - 147.3 to 153.8 ps
 
-The partition's own share of ``clk_core`` is 380 ps at SS (p07). Flat clock
-arrival at FF has not been measured, and none of these figures has been
-measured on the layouts built since, among them the top with the input buffers
-of 84ed6fe.
+Across the hierarchy is ``make cta_top-flat-clocks`` on the sign-off
+netlists and parasitics of both levels; the top's own registers are
+``make cta_top-clocks`` on the top's routed database. The partition's own
+share of ``clk_core`` is 364 ps at SS (p09).
 
 Divider phase and reset order
 -----------------------------
@@ -358,16 +358,15 @@ M7 is outside these 3%.
      - 2.0% (12.6 mV)
      - the M7 pins to the top's cells, the SRAM pins and each partition's M5
        supply pins
-     - 4.80% VDD and 4.79% VSS, worst at the middle of each partition's
-       supply pins (t06)
+     - 1.37% VDD and 1.47% VSS, worst 9.3 mV (t08)
    * - ``cta_port``
      - 1.0% (6.3 mV)
      - the partition's M5 supply pins to its cells
-     - 0.45% VDD, 0.33% VSS (p08)
+     - 0.45% VDD, 0.33% VSS (p08, p09)
 
-The top's sign-off run t06 puts the whole block at 423.9 mW at SS on the
+The top's sign-off run t08 puts the whole block at 423.7 mW at SS on the
 ``workload`` run, about 673 mA at 0.63 V: each partition counted at the
-19.71 mW of its own run (p08), the SRAMs at the powers that their views and
+19.71 mW of its own run (p09), the SRAMs at the powers that their views and
 ``signoff/cta_top.limits.toml`` state (364.7 mW of macros in all, the
 partitions included), and the top's own cells. The SRAM figures are
 estimates for the kit's abstract model.
@@ -501,21 +500,24 @@ last written. It says "no sign-off run" for a view that no run read.
 Open items
 ----------
 
-The partition is signed off (p08). The top is not: its whole run t06 leaves
-these open, as ``signoff/pending`` lists them:
+The partition is signed off (p08, and again p09 on the rebuilt layout). The
+top's whole run t08 says SIGNOFF OPEN, with one check open: the clocks check's port skew of ``clk_core``, under a ``tool:`` row of ``signoff/pending`` (see Open items); 28 checks passed; ``signoff/pending`` lists what stays
+open:
 
-- ``cta_top`` slack: functional setup -28.4 ps at SS from ``scan_in[0..7]``
-  into the partitions and -4.9 ps at ``scan_out[7]``; shift setup -162 ps at
-  SS into the register slices' falling-edge chain heads; shift hold -20 ps
-  at SS and -38 ps at FF.
-- ``cta_top`` IR drop 4.80% and 4.79% against 2%.
-- ``cta_top`` clocks: port skew of 239 ps between the two ``phase_*``
-  registers.
-- ``cta_top`` electrical: 11 ``crd_*`` outputs without a top buffer.
+- ``cta_top`` clocks: sign-off's port skew of ``clk_core`` counts the
+  registers that ``[[timing.offset]]`` lists as clocked apart into the mean
+  that the port registers are held to (a ``tool:`` row); the project's own
+  measurement gives 0.2 ps at SS against 32 ps.
+- Insertion delay at SS across the hierarchy: ``clk_core`` 762.8 ps,
+  ``clk_half`` 830.3 ps and ``clk_qtr`` 828.1 ps against 650 and 765 ps
+  (t07 run 7).
+- Flat timing of the top with its partitions, which the sign-off command
+  does not judge: setup at the ``phase_*`` outputs -25.4 ps at SS, and hold
+  at 797 outputs in shift at FF (-26.2 ps), counted from a reference
+  register inside a partition (README, Open items).
 
 These have not been measured:
 
-- Clock arrival across the hierarchy at FF.
-- A layout built after the runs p08 and t06 carries the flow's netlist,
+- A layout built after the runs p09 and t08 carries the flow's netlist,
   SPEF and database into the hand-off until a sign-off run reads it, and the
   manifest says so.

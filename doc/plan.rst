@@ -786,8 +786,9 @@ register bus alone).
 ``make cta_port-cell-counts`` and ``make cta_top-cell-counts``
 (``flow/scripts/cell_counts.tcl``) count each level's placed and final
 database by kind; a cell that can't be classed fails the count. Taps,
-fillers and decaps are not counted as placed logic. The figures are those of
-run 6 of t05, the layouts that the sign-off runs p08 and t06 judged.
+fillers and decaps are not counted as placed logic. The partition's figures
+are those of the layout that the sign-off runs p08 and p09 judged; the top's
+are those of run 7 of t07 (flow of f90dd62), the layout of the whole run t08.
 
 .. list-table:: Cells by kind
    :header-rows: 1
@@ -800,46 +801,47 @@ run 6 of t05, the layouts that the sign-off runs p08 and t06 judged.
    * - logic from synthesis
      - 32,315
      - 32,178
-     - 61,606
-     - 61,605
+     - 61,339
+     - 61,313
    * - tie cells and scan chain ends
      - 16
      - 16
-     - 63
-     - 61
+     - 64
+     - 60
    * - port buffers
      - 524
      - 522
-     - 7,769
-     - 7,767
+     - 8,213
+     - 8,209
    * - clock tree buffers
      - 0
      - 846
      - 0
-     - 1,164
+     - 1,314
    * - timing repair buffers and gates
      - 2,831
      - 2,948
-     - 44,741
-     - 96,278
+     - 43,783
+     - 97,626
    * - hold delay cells
      - 0
      - 6,274
      - 0
-     - 12,596
+     - 14,000
    * - placed logic
      - 35,686
      - 42,784
-     - 114,179
-     - 179,471
+     - 113,399
+     - 182,522
 
 The requirements give about 290,000 cells for the whole design as placed,
-close to the sum of the two synthesis estimates (8 x 32,000 + 33,000). We
-measure 399,667 placed (38% over) and 521,743 after routing: 8 x 35,686 +
-114,179 and 8 x 42,784 + 179,471. Most of the excess is the top's repair
-buffers on the long data nets to the fabric ports and across the
-pass-through strips (44,741 at placement, 96,278 after routing), and the
-top's own logic at nearly twice its estimate.
+close to the sum of the two synthesis estimates (8 x 32,000 + 33,000). The
+layouts measure 398,887 placed (38% over) and 524,794 after routing:
+8 x 35,686 + 113,399 and 8 x 42,784 + 182,522. Most of the excess is the
+top's repair buffers on the long data nets to the fabric ports and across
+the pass-through strips (43,783 at placement, 97,626 after routing), and the
+top's own logic at nearly twice its estimate. The top's port buffers grew
+by 444 since t05, when the partitions' outputs kept theirs (b1ca481).
 
 RTL freeze
 ~~~~~~~~~~
