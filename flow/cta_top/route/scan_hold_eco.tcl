@@ -7,14 +7,9 @@
 # (record t07, run 6); that repair left them and was dropped. Each net from a scan_in port buffer to its partition gets one delay cell here, on the routed
 # database: about 35 ps at FF. In shift, scan_in has 2,000 ps of setup budget in a 5,000 ps cycle; in
 # the functional mode these ports have no setup check (constraints/cta_top.func.sdc).
-set block [ord::get_db_block]
 set eco_cell $::env(SCAN_HOLD_CELL)
-
-# CELLS AND PINS BEFORE THE ECO
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source [file join [file dirname [info script]] .. .. scripts route eco_procs.tcl]
+set before [eco_snapshot]
 
 global_route -start_incremental
 unset_dont_use [get_lib_cells */$eco_cell]
@@ -32,31 +27,6 @@ detailed_placement
 check_placement -verbose
 
 # WIRES OF THE NETS THAT THE ECO CHANGED
-# The new cells' nets, and the nets of any cell that legalization moved, lose their wires and are
-# routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+set changed [eco_changed_nets $before]
 utl::info FLW 972 "$inserted scan hold cells inserted; [dict size $changed] nets are routed again: [lrange [dict keys $changed] 0 9]"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-read_spef $::env(RESULTS_DIR)/5_2_route.spef
-report_worst_slack -max
-report_worst_slack -min
+eco_route_again $changed
