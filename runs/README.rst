@@ -198,6 +198,18 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 22,089.9
      - `t07 <t07_top_closure.rst>`_
+   * - t08 (stopped)
+     - ``cta_top``
+     - f90dd62
+     - whole sign-off run stopped at 40 minutes: crossings failed on the
+       partitions' ``scan_in`` (listed in 8b3ed0f); slack had passed
+     - +4.5
+     - 0
+     - +9.0
+     - none
+     - n/a
+     - 22,089.9
+     - `t07 <t07_top_closure.rst>`_
    * - t08
      - ``cta_top``
      - f90dd62
