@@ -187,6 +187,28 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 7,950.8
      - `p09 <p09_partition_again.rst>`_
+   * - p10
+     - ``cta_port``
+     - 442cd02
+     - sign-off run on the layout of 442cd02: PASS
+     - +20.2
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 7,950.8
+     - `p10 <p10_partition_record.rst>`_
+   * - p11
+     - ``cta_port``
+     - a354d81
+     - release run on the layout of a354d81: PASS
+     - +20.2
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 7,950.8
+     - `p11 <p11_partition_release.rst>`_
    * - t07
      - ``cta_top``
      - f90dd62
