@@ -60,15 +60,20 @@ set_input_delay {*}$core_outside -clock_fall -min 0 $top_chains
 # RESETS
 # The resets keep the functional budget, within the one core cycle that bounds them below. rst_n
 # reaches only the core reset synchronizer, which runs on an early tap of clk_core, so its budget
-# counts from the clk_core pin edge, as in the functional mode.
+# counts from the clk_core pin edge, as in the functional mode. Each rst_rx*_n reaches only its
+# partition's rst_rx_n pin, which the partition's timing view times against its clk_rx pin; no clock
+# reaches that pin in shift, so the end has no clock latency, and a budget counted from the mean
+# register arrival would charge the whole tree's latency to the port's wire (-266 ps at
+# u_port0/rst_rx_n in the layout's timing of the shift mode, as the top's clock tree stood after
+# t08). Its budget therefore counts from the clk_core pin edge too.
 set_input_delay -clock clk_core -max 256 [get_ports rst_n]
 set_input_delay -clock clk_core -min 0 [get_ports rst_n]
-set_input_delay {*}$core_outside -max 256 [get_ports {rst_rx*_n}]
-set_input_delay {*}$core_outside -min 0 [get_ports {rst_rx*_n}]
+set_input_delay -clock clk_core -max 256 [get_ports {rst_rx*_n}]
+set_input_delay -clock clk_core -min 0 [get_ports {rst_rx*_n}]
 
 # The resets assert asynchronously and are released through a synchronizer in every domain they reach,
-# so their release is not held to a hold check. The bound keeps both clock latencies, because the input
-# delay counts from the mean register clock arrival; it then holds budget and wire to one core cycle.
+# so their release is not held to a hold check. The bound holds budget, port buffer and wire to one
+# core cycle from the clk_core pin edge.
 set_max_delay 640 -from [get_ports {rst_n rst_rx*_n}]
 # Asynchronous assertion, synchronized release: no hold check on the reset ports.
 set_false_path -hold -from [get_ports {rst_n rst_rx*_n}]
