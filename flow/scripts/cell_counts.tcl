@@ -14,8 +14,9 @@ if {$block eq "NULL"} {
 # The layout tools name the cells that they add, so the name sets the kind. Cells read from the
 # netlist have no source, and a cell that the tools made under any other name stops the count.
 set named_kinds {
-  {^(clkbuf_|clk_qtr_tap_buffer$)}                  clock
+  {^(clkbuf_|clk_qtr_tap_buffer$|clk_(half|qtr)_shift_delay_\d+$)} clock
   {^hold\d+$}                                      hold
+  {^(scan|phase)_hold_\d+$}                        hold
   {^(rebuffer|load_slew|max_length|max_cap|wire|split)\d+$} repair_buffer
   {^remap\d+$}                                     repair_gate
   {^(input|output|port_buffer)\d+$}                port

@@ -47,10 +47,49 @@ foreach iterm [$tap_buffer getITerms] {
 }
 global_connect
 
+# SHIFT BRANCH OF THE CLOCK MUXES
+# In functional mode each divided clock reaches its mux through the divider's clock-to-output and the
+# inverter after it; in shift the mux passes clk_core from the same tap with neither, so the clk_half
+# and clk_qtr trees ran 56 to 67 ps (FF) and 120 to 143 ps (SS) ahead of their functional arrival,
+# and flat timing of the shift mode found the fab_*, pt_out and s_axi_* outputs 26 ps short of hold
+# at FF against the registers' mean arrival (record t08). Each mux's clk_core input therefore takes
+# the tap through a chain of SHIFT_DELAY_BUFFERS buffers beside the mux, about 20 ps each at FF and
+# 38 ps at SS with this load, so that the shift mode clocks the divided trees about as the functional
+# mode does.
+proc shift_delay_chain {block tap_net mux_name count} {
+  set master [[ord::get_db] findMaster $::env(SHIFT_DELAY_CELL)]
+  if {$master eq "NULL"} {
+    utl::error FLW 941 "No cell $::env(SHIFT_DELAY_CELL) for the shift delay chain."
+  }
+  set mux [$block findInst $mux_name]
+  regexp {u_(half|qtr)_clock_mux} $mux_name found divided
+  set net $tap_net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master clk_${divided}_shift_delay_$index]
+    set next [odb::dbNet_create $block clk_${divided}_shift_delay_$index]
+    $next setSigType CLOCK
+    $buffer setLocation {*}[$mux getLocation]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $next
+      }
+    }
+    set net $next
+  }
+  return $net
+}
+
 foreach pin $::clock_gen_pins {
   lassign $pin inst_name mterm_name tap
   set inst [$block findInst $inst_name]
   set tap_net_of_pin [expr {$tap eq "root" ? $tap_net : $net}]
+  if {[string match *_clock_mux.* $inst_name]} {
+    set tap_net_of_pin [shift_delay_chain $block $tap_net_of_pin $inst_name $::env(SHIFT_DELAY_BUFFERS)]
+  }
   [$inst findITerm $mterm_name] connect $tap_net_of_pin
   utl::info FLW 946 "$inst_name/$mterm_name joined to [$tap_net_of_pin getName]."
 }
+global_connect

@@ -7,6 +7,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 # join the register tree after it is built, and timing is repaired once the port budgets follow the
 # tree's arrivals.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# The buffers ahead of each clock mux's clk_core input, which give the shift mode the divider's delay
+# (route/clock_gen_attach.tcl).
+export SHIFT_DELAY_CELL = BUFx4_ASAP7_75t_R
+export SHIFT_DELAY_BUFFERS = 3
 export CLOCK_SKEW_LIMIT = 60
 export PRE_CTS_TCL = $(DESIGN_DIR)/route/pre_cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/route/post_cts.tcl
@@ -35,6 +39,8 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_SETUP_MARGIN = 20
 # The delay cell that flow/cta_top/route/scan_hold_eco.tcl puts ahead of each partition's scan_in.
 export SCAN_HOLD_CELL = HB4xp67_ASAP7_75t_R
+# The delay cell that route/phase_hold_eco.tcl moves onto the quarter divider's own branch.
+export PHASE_HOLD_CELL = HB4xp67_ASAP7_75t_R
 
 # GDS
 # The partition's own GDS is merged in at each of its eight places.
