@@ -41,6 +41,8 @@ export ROUTE_SETUP_MARGIN = 20
 export SCAN_HOLD_CELL = HB4xp67_ASAP7_75t_R
 # The delay cell that route/phase_hold_eco.tcl moves onto the quarter divider's own branch.
 export PHASE_HOLD_CELL = HB4xp67_ASAP7_75t_R
+# The delay cell that it adds after the moved one, for sign-off's hold on that path.
+export PHASE_EXTRA_CELL = HB2xp67_ASAP7_75t_R
 
 # GDS
 # The partition's own GDS is merged in at each of its eight places.

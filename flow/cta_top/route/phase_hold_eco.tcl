@@ -8,7 +8,10 @@
 # (FF), and the half divider's at +72.9 ps hold (FF). One delay cell of that chain (PHASE_HOLD_CELL)
 # moves onto the AND gate's input from the quarter divider: the quarter divider's paths keep their
 # delay, to phase_qtr and to its own next state (+197.9 ps setup at SS before the move), and the half
-# divider's path loses it.
+# divider's path loses it. Sign-off's slack check reads this hold 19.8 ps shorter than the routed check
+# (record t09: -8.5 ps against +11.3 ps at FF with the move alone; the capture clock comes through the
+# twelve buffers of the balancing chain), so one more cell (PHASE_EXTRA_CELL, about 20 ps at FF and
+# 57 ps at SS) goes on the same branch, where the quarter divider's setup had +94.7 ps at SS.
 source [file join [file dirname [info script]] .. .. scripts route eco_procs.tcl]
 set phase_cell $::env(PHASE_HOLD_CELL)
 set block [ord::get_db_block]
@@ -85,7 +88,7 @@ if {$moved eq "NULL"} {
     utl::error FLW 985 "$moved_name was not removed."
   }
   # The clock generator's nets are dont_touch; the quarter divider's output is released for the insertion
-  # alone, and its two parts are held again.
+  # alone, and the nets at both ends of the inserted cells are held again.
   set quarter_net [$quarter_pin getNet]
   set held [$quarter_net isDoNotTouch]
   $quarter_net setDoNotTouch 0
@@ -93,6 +96,10 @@ if {$moved eq "NULL"} {
   insert_buffer -load_pins [get_pins "[$gate getName]/[[$quarter_pin getMTerm] getName]"] -buffer_cell $phase_cell \
     -buffer_name phase_hold_0 -net_name phase_hold_net_0
   set_dont_use [get_lib_cells */$phase_cell]
+  unset_dont_use [get_lib_cells */$::env(PHASE_EXTRA_CELL)]
+  insert_buffer -load_pins [get_pins "[$gate getName]/[[$quarter_pin getMTerm] getName]"] \
+    -buffer_cell $::env(PHASE_EXTRA_CELL) -buffer_name phase_hold_1 -net_name phase_hold_net_1
+  set_dont_use [get_lib_cells */$::env(PHASE_EXTRA_CELL)]
   if {$held} {
     $quarter_net setDoNotTouch 1
     [$quarter_pin getNet] setDoNotTouch 1
@@ -100,6 +107,6 @@ if {$moved eq "NULL"} {
   detailed_placement
   check_placement -verbose
   set changed [eco_changed_nets $before]
-  utl::info FLW 986 "$moved_name ($phase_cell) moved from the chain after [$gate getName] to its pin [[$quarter_pin getMTerm] getName]; [dict size $changed] nets are routed again: [lrange [dict keys $changed] 0 9]"
+  utl::info FLW 986 "$moved_name ($phase_cell) moved from the chain after [$gate getName] to its pin [[$quarter_pin getMTerm] getName], with a $::env(PHASE_EXTRA_CELL) after it; [dict size $changed] nets are routed again: [lrange [dict keys $changed] 0 9]"
   eco_route_again $changed
 }
