@@ -55,7 +55,9 @@ global_connect
 # at FF against the registers' mean arrival (record t08). Each mux's clk_core input therefore takes
 # the tap through a chain of SHIFT_DELAY_BUFFERS buffers beside the mux, about 20 ps each at FF and
 # 38 ps at SS with this load, so that the shift mode clocks the divided trees about as the functional
-# mode does.
+# mode does. The nets between the buffers are named apart from the buffers: with a net and a cell of
+# one name, sign-off's parasitics check took five of these nets for nets without parasitics (record
+# t09).
 proc shift_delay_chain {block tap_net mux_name count} {
   set master [[ord::get_db] findMaster $::env(SHIFT_DELAY_CELL)]
   if {$master eq "NULL"} {
@@ -66,7 +68,7 @@ proc shift_delay_chain {block tap_net mux_name count} {
   set net $tap_net
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $master clk_${divided}_shift_delay_$index]
-    set next [odb::dbNet_create $block clk_${divided}_shift_delay_$index]
+    set next [odb::dbNet_create $block clk_${divided}_shift_delay_net_$index]
     $next setSigType CLOCK
     $buffer setLocation {*}[$mux getLocation]
     $buffer setPlacementStatus PLACED
