@@ -16,11 +16,12 @@ when it only costs margin or corrects a count.
 
 The last column names the bench runs, models, checks and layout runs that
 cover each row, with their result on the current design: the RTL of ae2c7fb
-(unchanged since), the partition's layout of p08 and p09 and the top's
-layout of run 7 of t07 (flow of f90dd62). On that design these were run:
+(unchanged since), the partition's layout of p08 to p11 and the top's
+layout of run 4 of t09 (flow of b4765de; 6cbb41e renames five nets of it).
+On that design these were run:
 
 - the sign-off command's bench, coverage, mutants and gatesim checks at both
-  levels (p09, and the top's whole run t08), which run the bench on the RTL
+  levels (p11, and the top's whole run t09), which run the bench on the RTL
   and on the synthesized and final netlists,
 - the own checks of ``tools/checks.mk`` (``make checks``), which pass while
   each of their bad inputs fails as expected: the divider phase on the RTL
@@ -33,7 +34,9 @@ layout of run 7 of t07 (flow of f90dd62). On that design these were run:
   which passes,
 - on the top's layout, ``make cta_top-flat-timing``,
   ``make cta_top-flat-clocks``, ``make cta_top-clocks`` and
-  ``make cta_top-views`` (record t07).
+  ``make cta_top-views`` (record t09); on the top's final netlist of t09,
+  ``make divider-phase-netlist``, ``make reset-x-netlist``, the scan shift
+  and ``make cta_top-equivalence``, which pass.
 
 Verification, section "Own checks", describes the own checks. The twelve
 bench runs of ``make sim`` and the Murphi models (``make model``) were last

@@ -518,6 +518,16 @@ Clock generator
 the reset synchronizers of the three synchronous domains. It also drives each
 partition's ``rst_n``.
 
+``phase_qtr`` samples both dividers through one AND gate. The quarter
+divider, on the early tap, needs hold delay at FF against ``phase_qtr``'s
+clock at the end of the top's balancing chain; the half divider launches
+about 80 ps later at SS through the same gate, so hold cells after the gate
+cost it its setup (-22.2 ps at SS in t09, run 2). An ECO on the routed
+database (``flow/cta_top/route/phase_hold_eco.tcl``) moves one hold cell
+from after the gate onto the quarter divider's own input and adds one
+``HB2xp67`` there, since sign-off read that hold 19.8 ps shorter than the
+layout's check (record t09, runs 3 and 4).
+
 Resets
 ------
 
@@ -788,7 +798,8 @@ register bus alone).
 database by kind; a cell that can't be classed fails the count. Taps,
 fillers and decaps are not counted as placed logic. The partition's figures
 are those of the layout that the sign-off runs p08 and p09 judged; the top's
-are those of run 7 of t07 (flow of f90dd62), the layout of the whole run t08.
+are those of run 4 of t09 (flow of b4765de), the layout of the whole run t09;
+the top's placement is that of t07 run 7, which the later flow still builds.
 
 .. list-table:: Cells by kind
    :header-rows: 1
@@ -802,44 +813,44 @@ are those of run 7 of t07 (flow of f90dd62), the layout of the whole run t08.
      - 32,315
      - 32,178
      - 61,339
-     - 61,313
+     - 61,334
    * - tie cells and scan chain ends
      - 16
      - 16
      - 64
-     - 60
+     - 64
    * - port buffers
      - 524
      - 522
      - 8,213
-     - 8,209
+     - 8,211
    * - clock tree buffers
      - 0
      - 846
      - 0
-     - 1,314
+     - 1,320
    * - timing repair buffers and gates
      - 2,831
      - 2,948
      - 43,783
-     - 97,626
+     - 94,612
    * - hold delay cells
      - 0
      - 6,274
      - 0
-     - 14,000
+     - 15,336
    * - placed logic
      - 35,686
      - 42,784
      - 113,399
-     - 182,522
+     - 180,877
 
 The requirements give about 290,000 cells for the whole design as placed,
 close to the sum of the two synthesis estimates (8 x 32,000 + 33,000). The
-layouts measure 398,887 placed (38% over) and 524,794 after routing:
-8 x 35,686 + 113,399 and 8 x 42,784 + 182,522. Most of the excess is the
+layouts measure 398,887 placed (38% over) and 523,149 after routing:
+8 x 35,686 + 113,399 and 8 x 42,784 + 180,877. Most of the excess is the
 top's repair buffers on the long data nets to the fabric ports and across
-the pass-through strips (43,783 at placement, 97,626 after routing), and the
+the pass-through strips (43,783 at placement, 94,612 after routing), and the
 top's own logic at nearly twice its estimate. The top's port buffers grew
 by 444 since t05, when the partitions' outputs kept theirs (b1ca481).
 
@@ -1132,6 +1143,26 @@ DFT
   pointers into their synchronizers, which the functional constraints leave
   without a hold check (-5.4 ps at FF in the partition's fourth sign-off run,
   cleared since).
+- In ``shift`` the clock muxes of ``cta_clock_gen`` pass ``clk_core`` to the
+  ``clk_half`` and ``clk_qtr`` trees from the tap that clocks the dividers.
+  In ``func`` the divided clocks reach the same muxes through the divider's
+  clock-to-output and the inverter after it, so in shift the divided trees
+  ran 56 to 67 ps (FF) and 120 to 143 ps (SS) ahead of their functional
+  arrival, and flat timing found the ``fab_*``, ``pt_out`` and ``s_axi_*``
+  outputs up to 26.2 ps short of hold at FF in shift (record t08). The
+  layout puts three ``BUFx4`` cells (about 20 ps each at FF and 38 ps at SS)
+  between the tap and each mux's ``clk_core`` input
+  (``flow/cta_top/route/clock_gen_attach.tcl``), so that shift clocks the
+  divided trees about as ``func`` does. Flat timing in shift then meets hold
+  at SS, and at FF leaves 29 ``crd_p1_*`` outputs short by up to 4.6 ps
+  (record t09, run 3), where t08 had 797 outputs short by up to 26.2 ps.
+- The shift constraints count each ``rst_rx*_n`` budget from the
+  ``clk_core`` pin edge, as ``rst_n``'s. Its only end is the partition's
+  ``rst_rx_n`` pin, which the partition's view times against ``clk_rx``,
+  and no clock reaches that pin in shift; a budget counted from the mean
+  register arrival charged the whole tree's latency to the port's wire
+  (-266 ps in a timer session), and the layout's repair after the clock
+  tree stopped at that end (record t09).
 
 Verification plan
 -----------------
