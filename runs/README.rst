@@ -243,3 +243,27 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0 (502 of 2,508 windows)
      - 22,089.9
      - `t08 <t08_top_signoff.rst>`_
+   * - t09 runs 1 to 4
+     - ``cta_top``
+     - b4765de
+     - shift delay at the clock muxes, shift reset budget, phase ECO;
+       routed check of run 4, no router violation
+     - +2.1
+     - 0
+     - +7.0 (FF)
+     - none
+     - 0
+     - n/a
+     - `t09 <t09_top_shift_clock.rst>`_
+   * - t09
+     - ``cta_top``
+     - b4765de
+     - whole sign-off run: FAIL (netlist names, parasitics, timing audit
+       time-out); slack passed
+     - +9.5
+     - 0
+     - +8.1
+     - none
+     - 0
+     - 22,125
+     - `t09 <t09_top_shift_clock.rst>`_
