@@ -500,21 +500,27 @@ last written. It says "no sign-off run" for a view that no run read.
 Open items
 ----------
 
-The partition is signed off (p08, and again p09 on the rebuilt layout). The
-top's whole run t08 says SIGNOFF OPEN, with one check open: the clocks check's port skew of ``clk_core``, under a ``tool:`` row of ``signoff/pending`` (see Open items); 28 checks passed; ``signoff/pending`` lists what stays
-open:
+The partition is signed off (p08 to p10, and the release run p11). The
+top's whole run t08 (layout of f90dd62) says SIGNOFF OPEN, with one check
+open: the clocks check's port skew of ``clk_core``, under a ``tool:`` row
+of ``signoff/pending``; 28 checks passed. The top's current layout (t09,
+with the shift delay at the clock muxes and the phase ECO) has a whole run,
+t09, that failed on five net names (fixed in 6cbb41e) and on the timing
+audit's time-out; a whole run on the current layout is still to be made
+(README, Open items). ``signoff/pending`` lists what stays open:
 
 - ``cta_top`` clocks: sign-off's port skew of ``clk_core`` counts the
   registers that ``[[timing.offset]]`` lists as clocked apart into the mean
   that the port registers are held to (a ``tool:`` row); the project's own
-  measurement gives 0.2 ps at SS against 32 ps.
-- Insertion delay at SS across the hierarchy: ``clk_core`` 762.8 ps,
-  ``clk_half`` 830.3 ps and ``clk_qtr`` 828.1 ps against 650 and 765 ps
-  (t07 run 7).
+  measurement gives 0.1 ps at SS against 32 ps (t09 run 4).
+- Insertion delay at SS across the hierarchy: ``clk_core`` 767.9 ps,
+  ``clk_half`` 836.1 ps and ``clk_qtr`` 840.7 ps against 650 and 765 ps
+  (t09 run 4).
 - Flat timing of the top with its partitions, which the sign-off command
-  does not judge: setup at the ``phase_*`` outputs -25.4 ps at SS, and hold
-  at 797 outputs in shift at FF (-26.2 ps), counted from a reference
-  register inside a partition (README, Open items).
+  does not judge: setup at the ``phase_qtr`` output -30.5 ps at SS, and hold
+  at the ``crd_p1_*`` outputs at FF (-0.4 ps at three in ``func``, -4.6 ps
+  at 29 in ``shift``), counted from a reference register inside a partition
+  (t09 run 4; README, Open items).
 
 These have not been measured:
 
