@@ -29,22 +29,30 @@ while {[llength [clock_net_loads $net]] == 1} {
   set net $next
 }
 
+# A clock buffer of MASTER named NAME, placed at AT, from IN_NET to a new clock net NET_NAME, which it
+# returns.
+proc clock_buffer {block master name at in_net net_name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  set out_net [odb::dbNet_create $block $net_name]
+  $out_net setSigType CLOCK
+  $buffer setLocation {*}[$at getLocation]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $in_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $out_net
+    }
+  }
+  return $out_net
+}
+
 # QUARTER TAP
 # On the clock port's own net, about 140 um from the port, the quarter divider's clock pin saw a
 # 149 ps slew at TT. A tree buffer beside the divider drives it and its mux from that net instead.
 set divider [$block findInst {u_clock_gen.quarter_divider$_DFF_P_}]
-set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] clk_qtr_tap_buffer]
-set tap_net [odb::dbNet_create $block clk_qtr_tap]
-$tap_net setSigType CLOCK
-$tap_buffer setLocation {*}[$divider getLocation]
-$tap_buffer setPlacementStatus PLACED
-foreach iterm [$tap_buffer getITerms] {
-  if {[$iterm isInputSignal]} {
-    $iterm connect $root_net
-  } elseif {[$iterm isOutputSignal]} {
-    $iterm connect $tap_net
-  }
-}
+set tap_net [clock_buffer $block [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] clk_qtr_tap_buffer \
+  $divider $root_net clk_qtr_tap]
 global_connect
 
 # SHIFT BRANCH OF THE CLOCK MUXES
@@ -67,19 +75,8 @@ proc shift_delay_chain {block tap_net mux_name count} {
   regexp {u_(half|qtr)_clock_mux} $mux_name found divided
   set net $tap_net
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master clk_${divided}_shift_delay_$index]
-    set next [odb::dbNet_create $block clk_${divided}_shift_delay_net_$index]
-    $next setSigType CLOCK
-    $buffer setLocation {*}[$mux getLocation]
-    $buffer setPlacementStatus PLACED
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $net
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $next
-      }
-    }
-    set net $next
+    set net [clock_buffer $block $master clk_${divided}_shift_delay_$index $mux $net \
+      clk_${divided}_shift_delay_net_$index]
   }
   return $net
 }
