@@ -161,3 +161,7 @@ on the whole run's netlists and parasitics with p11's: ``func`` SS setup
 (``runs/clock_pairs/``). ``make cta_top-views``: functional groups within
 7.1 ps (SS, ``qf`` setup) and 2.6 ps (FF); the reset and scan groups differ
 as before (``scan_in`` hold 19.4 ps at SS, 6.8 ps at FF).
+
+``runs/pictures/cta_top_routed.png`` is redrawn from the final DEF of the
+layout of 6cbb41e (the ``cta_top-routed-picture`` recipe's OpenROAD picture
+script, run by hand on that build folder).
