@@ -209,6 +209,17 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 7,950.8
      - `p11 <p11_partition_release.rst>`_
+   * - p12
+     - ``cta_port``
+     - c916f89
+     - sign-off run on a rebuilt build folder: PASS
+     - +20.2
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0
+     - 7,950.8
+     - `p12 <p12_partition_new_machine.rst>`_
    * - t07
      - ``cta_top``
      - f90dd62
