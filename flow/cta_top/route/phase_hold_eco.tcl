@@ -35,8 +35,8 @@ proc input_iterms {inst} {
   return $inputs
 }
 
-# The hold chain ahead of phase_qtr/D, from the register back to the first cell that the hold repair
-# did not add.
+# The chain ahead of phase_qtr/D, from the register back to the first cell that is no buffer or delay
+# cell: the hold repair's cells, and the buffers that repair or resizing put among them.
 set phase_reg [$block findInst {u_clock_gen.phase_qtr$_DFF_P_}]
 if {$phase_reg eq "NULL"} {
   utl::error FLW 981 "The phase_qtr register is not in the design."
@@ -49,7 +49,7 @@ while {1} {
     utl::error FLW 982 "No driver on [$net getName] ahead of phase_qtr."
   }
   set inst [$driver getInst]
-  if {![regexp {^hold\d+$} [$inst getName]]} {
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     break
   }
   lappend chain $inst
