@@ -18,6 +18,7 @@ set named_kinds {
   {^hold\d+$}                                      hold
   {^(scan|phase)_hold_\d+$}                        hold
   {^(rebuffer|load_slew|max_length|max_cap|wire|split)\d+$} repair_buffer
+  {^phase_(half|qtr)_output_(inverter|buffer_\d+)$} repair_buffer
   {^remap\d+$}                                     repair_gate
   {^(input|output|port_buffer)\d+$}                port
   {^scan_out_(gate|buffer)_\d+$}                   scan

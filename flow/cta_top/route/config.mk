@@ -44,6 +44,18 @@ export PHASE_HOLD_CELL = HB4xp67_ASAP7_75t_R
 # The delay cell that it adds after the moved one, for sign-off's hold on that path.
 export PHASE_EXTRA_CELL = HB2xp67_ASAP7_75t_R
 
+# The phase outputs' own branches (route/phase_output_eco.tcl): an inverter on each phase register's
+# QN, then one buffer every 60 um on the way to the port.
+export PHASE_OUTPUT_PORTS = phase_half phase_qtr
+export PHASE_OUTPUT_INVERTER = INVx4_ASAP7_75t_SL
+export PHASE_OUTPUT_CELL = BUFx12f_ASAP7_75t_SL
+export PHASE_OUTPUT_STEP = 60
+
+# The credit port buffers that route/crd_hold_eco.tcl turns into delay cells of the same width.
+export CRD_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export CRD_HOLD_TARGET = 20
+export CRD_SETUP_FLOOR = 60
+
 # GDS
 # The partition's own GDS is merged in at each of its eight places.
 export ADDITIONAL_GDS = $(abspath $(DESIGN_DIR)/../../build/cta_port/final/cta_port.gds)
