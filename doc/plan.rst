@@ -528,6 +528,19 @@ from after the gate onto the quarter divider's own input and adds one
 ``HB2xp67`` there, since sign-off read that hold 19.8 ps shorter than the
 layout's check (record t09, runs 3 and 4).
 
+The phase registers also drive the ``phase_*`` ports on the west edge, about
+480 um away by the Manhattan route. The repair after the clock tree built one
+buffer tree for all their loads, and it ran past the eight partitions'
+``phase_*`` pins along the top of the partition band before it turned to the
+ports: seven buffers and 257 ps at SS from the register's output to
+``phase_qtr``, and flat timing missed that output's setup at SS (record t09).
+A second ECO on the routed database
+(``flow/cta_top/route/phase_output_eco.tcl``) takes each port off that tree
+and gives it a branch of its own: an inverter on the register's ``QN``, then
+a ``BUFx12f`` every 60 um west along the register's row and north along the
+west edge to the pin. The buffers that drove only the old branch to the port
+are taken out (record t10).
+
 Resets
 ------
 
@@ -1156,6 +1169,16 @@ DFT
   divided trees about as ``func`` does. Flat timing in shift then meets hold
   at SS, and at FF leaves 29 ``crd_p1_*`` outputs short by up to 4.6 ps
   (record t09, run 3), where t08 had 797 outputs short by up to 26.2 ps.
+- The credit outputs leave each partition's register through the
+  partition's output buffer and then the top's port buffer, on short nets
+  that the repair leaves alone. Flat timing with sign-off's extraction of
+  both levels read the copies whose clock pins the top's tree reaches first
+  8 to 13 ps shorter of hold at FF than the top's own timing through the
+  partition's view (record t09). An ECO on the routed database
+  (``flow/cta_top/route/crd_hold_eco.tcl``) turns each ``crd_*`` port buffer
+  with under 20 ps of hold and over 60 ps of setup into an ``HB2xp67`` of the
+  same width in the same place, about 10 ps more at FF (94 ports in record
+  t10).
 - The shift constraints count each ``rst_rx*_n`` budget from the
   ``clk_core`` pin edge, as ``rst_n``'s. Its only end is the partition's
   ``rst_rx_n`` pin, which the partition's view times against ``clk_rx``,
