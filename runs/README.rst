@@ -278,3 +278,27 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 22,125
      - `t09 <t09_top_shift_clock.rst>`_
+   * - t10 runs 1 to 3
+     - ``cta_top``
+     - 5e66fc0
+     - phase pins moved (dropped); branches of their own for the phase
+       outputs and credit port buffers as delay cells, both by ECO; routed
+       check of run 3, no router violation
+     - +2.4
+     - 0
+     - +5.9 (FF)
+     - none
+     - 0
+     - n/a
+     - `t10 <t10_top_output_ecos.rst>`_
+   * - t10
+     - ``cta_top``
+     - 5e66fc0
+     - whole sign-off run, recorded: 28 pass, clocks open (tool row)
+     - +9.6
+     - 0
+     - +8.1
+     - none
+     - 0 (502 of 2,508 windows)
+     - 22,128.3
+     - `t10 <t10_top_output_ecos.rst>`_

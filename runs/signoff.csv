@@ -16,17 +16,17 @@ cta_port,timed_endpoints,39304
 cta_port,wire_length_um,239774
 cta_top,bench_cycles,3000
 cta_top,bench_sustained_gbps,199.952
-cta_top,cell_area_um2,22089.9
+cta_top,cell_area_um2,22128.3
 cta_top,core_area_um2,242337
 cta_top,die_area_um2,244557
 cta_top,excepted_endpoints,4798
 cta_top,exceptions,16
-cta_top,hold_slack_ns,0.009034
+cta_top,hold_slack_ns,0.008085
 cta_top,max_delays_ns,0.64
 cta_top,multicycles,1
 cta_top,period_ns,0.64
-cta_top,power_mw,423.693
-cta_top,setup_slack_ns,0.00452
+cta_top,power_mw,423.174
+cta_top,setup_slack_ns,0.009582
 cta_top,synth_cells,61719
 cta_top,timed_endpoints,88033
-cta_top,wire_length_um,2.87886e+06
+cta_top,wire_length_um,2.88942e+06
