@@ -16,12 +16,11 @@ when it only costs margin or corrects a count.
 
 The last column names the bench runs, models, checks and layout runs that
 cover each row, with their result on the current design: the RTL of ae2c7fb
-(unchanged since), the partition's layout of p08 to p11 and the top's
-layout of run 4 of t09 (flow of b4765de; 6cbb41e renames five nets of it).
-On that design these were run:
+(unchanged since), the partition's layout of p08 to p12 and the top's
+layout of t10 (flow of 5e66fc0). On that design these were run:
 
 - the sign-off command's bench, coverage, mutants and gatesim checks at both
-  levels (p11, and the top's whole run t09), which run the bench on the RTL
+  levels (p12, and the top's whole run t10), which run the bench on the RTL
   and on the synthesized and final netlists,
 - the own checks of ``tools/checks.mk`` (``make checks``), which pass while
   each of their bad inputs fails as expected: the divider phase on the RTL
@@ -34,7 +33,7 @@ On that design these were run:
   which passes,
 - on the top's layout, ``make cta_top-flat-timing``,
   ``make cta_top-flat-clocks``, ``make cta_top-clocks`` and
-  ``make cta_top-views`` (record t09); on the top's final netlist of t09,
+  ``make cta_top-views`` (record t10); on the top's final netlist of t10,
   ``make divider-phase-netlist``, ``make reset-x-netlist``, the scan shift
   and ``make cta_top-equivalence``, which pass.
 
@@ -264,4 +263,6 @@ t01 to t06 and p01 to p08 are quoted from their records in ``runs/``.
        partition's M5 supply pins, where that current is drawn. Run t08, on
        the grid of 9bc5e6e (M7 straps every 10.8 um, two more M6 pairs over
        each partition's middle): VDD 1.37% and VSS 1.47% against 2%, each ``cta_port`` again counted
-       at its own run's 19.71 mW (p09). Now: pass
+       at its own run's 19.71 mW (p09). Run t10, on the layout of 5e66fc0:
+       VDD 1.38% and VSS 1.47%, each ``cta_port`` at the 19.71 mW of its
+       own run p12. Now: pass
