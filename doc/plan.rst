@@ -811,8 +811,9 @@ register bus alone).
 database by kind; a cell that can't be classed fails the count. Taps,
 fillers and decaps are not counted as placed logic. The partition's figures
 are those of the layout that the sign-off runs p08 and p09 judged; the top's
-are those of run 4 of t09 (flow of b4765de), the layout of the whole run t09;
-the top's placement is that of t07 run 7, which the later flow still builds.
+are those of t10 (flow of 5e66fc0), the layout of the whole run t10, whose
+two ECO stages after routing added 16 cells and took out 6; the top's
+placement is that of t07 run 7, which the later flow still builds.
 
 .. list-table:: Cells by kind
    :header-rows: 1
@@ -846,7 +847,7 @@ the top's placement is that of t07 run 7, which the later flow still builds.
      - 2,831
      - 2,948
      - 43,783
-     - 94,612
+     - 94,622
    * - hold delay cells
      - 0
      - 6,274
@@ -856,14 +857,14 @@ the top's placement is that of t07 run 7, which the later flow still builds.
      - 35,686
      - 42,784
      - 113,399
-     - 180,877
+     - 180,887
 
 The requirements give about 290,000 cells for the whole design as placed,
 close to the sum of the two synthesis estimates (8 x 32,000 + 33,000). The
-layouts measure 398,887 placed (38% over) and 523,149 after routing:
-8 x 35,686 + 113,399 and 8 x 42,784 + 180,877. Most of the excess is the
+layouts measure 398,887 placed (38% over) and 523,159 after routing:
+8 x 35,686 + 113,399 and 8 x 42,784 + 180,887. Most of the excess is the
 top's repair buffers on the long data nets to the fabric ports and across
-the pass-through strips (43,783 at placement, 94,612 after routing), and the
+the pass-through strips (43,783 at placement, 94,622 after routing), and the
 top's own logic at nearly twice its estimate. The top's port buffers grew
 by 444 since t05, when the partitions' outputs kept theirs (b1ca481).
 
