@@ -3,6 +3,7 @@
 # where the tree first branches: from the port, through the buffers that each drive one load, to the
 # first net with several loads, which the tree builder puts beside the clock generator. The clk_qtr
 # side joins the clock port's own net, before the trunk's buffers, through a buffer of its own.
+source [file join [file dirname [info script]] netlist_procs.tcl]
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk_core] getNet]
 set net $root_net
@@ -32,18 +33,9 @@ while {[llength [clock_net_loads $net]] == 1} {
 # A clock buffer of MASTER named NAME, placed at AT, from IN_NET to a new clock net NET_NAME, which it
 # returns.
 proc clock_buffer {block master name at in_net net_name} {
-  set buffer [odb::dbInst_create $block $master $name]
   set out_net [odb::dbNet_create $block $net_name]
   $out_net setSigType CLOCK
-  $buffer setLocation {*}[$at getLocation]
-  $buffer setPlacementStatus PLACED
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $in_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $out_net
-    }
-  }
+  place_cell $block $master $name $in_net $out_net {*}[$at getLocation]
   return $out_net
 }
 

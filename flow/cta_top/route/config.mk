@@ -46,7 +46,6 @@ export PHASE_EXTRA_CELL = HB2xp67_ASAP7_75t_R
 
 # The phase outputs' own branches (route/phase_output_eco.tcl): an inverter on each phase register's
 # QN, then one buffer every 60 um on the way to the port.
-export PHASE_OUTPUT_PORTS = phase_half phase_qtr
 export PHASE_OUTPUT_INVERTER = INVx4_ASAP7_75t_SL
 export PHASE_OUTPUT_CELL = BUFx12f_ASAP7_75t_SL
 export PHASE_OUTPUT_STEP = 60

@@ -8,6 +8,7 @@
 # CRD_HOLD_CELL, a delay cell of the same width in the same place: about 10 ps more at FF and 25 ps more
 # at SS than the buffer.
 source [file join [file dirname [info script]] .. .. scripts route eco_procs.tcl]
+source [file join [file dirname [info script]] netlist_procs.tcl]
 set block [ord::get_db_block]
 set hold_master [[ord::get_db] findMaster $::env(CRD_HOLD_CELL)]
 if {$hold_master eq "NULL"} {
@@ -21,11 +22,11 @@ foreach port [get_ports crd_p*] {
   if {$net eq "NULL"} {
     utl::error FLW 953 "No net on the port [get_full_name $port]."
   }
-  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-  if {[llength $drivers] != 1} {
-    utl::error FLW 954 "[get_full_name $port] has [llength $drivers] drivers."
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    utl::error FLW 954 "[get_full_name $port] has no driver."
   }
-  set buffer [[lindex $drivers 0] getInst]
+  set buffer [$driver getInst]
   set master [[$buffer getMaster] getName]
   if {![string match BUF* $master]} {
     utl::error FLW 955 "[get_full_name $port] is driven by [$buffer getName] ($master), no buffer."

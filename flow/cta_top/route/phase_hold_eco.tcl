@@ -13,27 +13,9 @@
 # twelve buffers of the balancing chain), so one more cell (PHASE_EXTRA_CELL, about 20 ps at FF and
 # 57 ps at SS) goes on the same branch, where the quarter divider's setup had +94.7 ps at SS.
 source [file join [file dirname [info script]] .. .. scripts route eco_procs.tcl]
+source [file join [file dirname [info script]] netlist_procs.tcl]
 set phase_cell $::env(PHASE_HOLD_CELL)
 set block [ord::get_db_block]
-
-proc driver_iterm {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_iterms {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
-}
 
 # The chain ahead of phase_qtr/D, from the register back to the first cell that is no buffer or delay
 # cell: the hold repair's cells, and the buffers that repair or resizing put among them.

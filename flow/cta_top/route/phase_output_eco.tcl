@@ -9,6 +9,7 @@
 # north along the west edge, one every PHASE_OUTPUT_STEP um. Buffers left without a load on the old
 # branch are taken out.
 source [file join [file dirname [info script]] .. .. scripts route eco_procs.tcl]
+source [file join [file dirname [info script]] netlist_procs.tcl]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -19,31 +20,12 @@ if {$buffer_master eq "NULL" || $inverter_master eq "NULL"} {
 }
 set step [expr {round($::env(PHASE_OUTPUT_STEP) * $units)}]
 
-proc phase_cell {block master name in_net out_net x y} {
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $in_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $out_net
-    }
-  }
-  return $inst
-}
-
 # The number of inverters on the old branch from the register's QN net to the port's net: the new
 # branch keeps the old one's polarity, an inverter from QN, so this must be odd.
 proc inversions {qn_net net} {
   set count 0
   while {$net ne $qn_net} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
+    set driver [driver_iterm $net]
     if {$driver eq "NULL"} {
       utl::error FLW 988 "[$net getName] on the way to the phase port has no driver."
     }
@@ -54,15 +36,11 @@ proc inversions {qn_net net} {
     } elseif {![regexp {^(BUF|HB)} $master]} {
       utl::error FLW 989 "[$inst getName] ($master) on the way to the phase port is no buffer or inverter."
     }
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "NULL"} {
+    set inputs [input_iterms $inst]
+    if {![llength $inputs]} {
       utl::error FLW 990 "[$inst getName] on the way to the phase port has no input net."
     }
+    set net [[lindex $inputs 0] getNet]
   }
   return $count
 }
@@ -76,28 +54,16 @@ proc remove_unloaded {block net} {
     if {[llength [$net getBTerms]]} {
       break
     }
-    set driver NULL
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } else {
-        incr loads
-      }
-    }
-    if {$loads || $driver eq "NULL"} {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} {
       break
     }
     set inst [$driver getInst]
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       break
     }
-    set in_net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set in_net [$iterm getNet]
-      }
-    }
+    set inputs [input_iterms $inst]
+    set in_net [expr {[llength $inputs] ? [[lindex $inputs 0] getNet] : "NULL"}]
     utl::info FLW 991 "[$inst getName] ([[$inst getMaster] getName]) drove only the old branch to the port; taken out."
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
@@ -112,7 +78,7 @@ proc remove_unloaded {block net} {
 set before [eco_snapshot]
 global_route -start_incremental
 set rerouted {}
-foreach port $::env(PHASE_OUTPUT_PORTS) {
+foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
   set bterm [$block findBTerm $port]
   set reg [$block findInst "u_clock_gen.${port}\$_DFF_P_"]
   if {$bterm eq "NULL" || $reg eq "NULL"} {
@@ -129,15 +95,15 @@ foreach port $::env(PHASE_OUTPUT_PORTS) {
   set pin_y [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] yMin]
   set core [$block getCoreArea]
   set edge_x [expr {[$core xMin] + round(1.0 * $units)}]
+  # One buffer every step west along the row, then on along the edge to the pin's height, the step
+  # carried on round the corner.
   set points {}
   for {set x [expr {$x0 - $step}]} {$x > $edge_x} {set x [expr {$x - $step}]} {
     lappend points [list $x $y0]
   }
-  set rise [expr {$pin_y > $y0 ? $step : -$step}]
-  set run [expr {abs($pin_y - $y0)}]
-  set along [expr {$step - ($x0 - $edge_x) % $step}]
-  for {} {$along < $run} {incr along $step} {
-    lappend points [list $edge_x [expr {$y0 + ($rise > 0 ? $along : -$along)}]]
+  set sign [expr {$pin_y > $y0 ? 1 : -1}]
+  for {set along [expr {$step - ($x0 - $edge_x) % $step}]} {$along < abs($pin_y - $y0)} {incr along $step} {
+    lappend points [list $edge_x [expr {$y0 + $sign * $along}]]
   }
 
   # The old branch.
@@ -165,12 +131,12 @@ foreach port $::env(PHASE_OUTPUT_PORTS) {
   }
   lappend names $port
   set net [odb::dbNet_create $block [lindex $names 0]]
-  phase_cell $block $inverter_master ${port}_output_inverter $qn_net $net $x0 $y0
+  place_cell $block $inverter_master ${port}_output_inverter $qn_net $net $x0 $y0
   set index 0
   foreach point $points {
     incr index
     set next [odb::dbNet_create $block [lindex $names $index]]
-    phase_cell $block $buffer_master ${port}_output_buffer_$index $net $next {*}$point
+    place_cell $block $buffer_master ${port}_output_buffer_$index $net $next {*}$point
     set net $next
   }
   $bterm connect $net
