@@ -75,9 +75,116 @@ proc remove_unloaded {block net} {
   return $touched
 }
 
+# FREE SITES ALONG THE WAY
+# Detailed placement moves a cell to the nearest free site, whichever way that lies. Where the slice
+# rows were full at a buffer's point it moved one buffer 30 um north, off the way and back: the
+# branch was 555 um long where the way is 480 (record t10). Each buffer therefore takes a free site
+# near its point that keeps the branch monotone, never east of or below the cell before it, and
+# detailed placement finds it legal.
+
+# The cells in the box, as a dict from each row's lower edge to the {xMin xMax} spans that they take
+# in that row.
+proc row_spans {block rows box} {
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set row_ys [lsort -integer -unique [lmap row $rows { [$row getBBox] yMin }]]
+  set spans {}
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    if {[$bbox xMax] <= $box_x0 || [$bbox xMin] >= $box_x1 || [$bbox yMax] <= $box_y0 || [$bbox yMin] >= $box_y1} {
+      continue
+    }
+    # The rows whose lower edge lies in the cell's height, and the row that it starts inside.
+    set first [lsearch -integer -bisect $row_ys [$bbox yMin]]
+    for {set index [expr {max($first, 0)}]} {$index < [llength $row_ys]} {incr index} {
+      set row_y [lindex $row_ys $index]
+      if {$row_y >= [$bbox yMax]} {
+        break
+      }
+      dict lappend spans $row_y [list [$bbox xMin] [$bbox xMax]]
+    }
+  }
+  return $spans
+}
+
+# The placement regions, as {xMin yMin xMax yMax group} for each box. Detailed placement keeps cells
+# that are no member of a region out of it, which had pushed the buffers out of the slice rows.
+proc region_boxes {block} {
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  return $boxes
+}
+
+# The group of the region box that holds the span X0..X1 x Y0..Y1 whole, "" where it lies in none,
+# or NULL where it straddles an edge of one.
+proc region_of {regions x0 y0 x1 y1} {
+  foreach box $regions {
+    lassign $box rx0 ry0 rx1 ry1 group
+    if {$x1 <= $rx0 || $x0 >= $rx1 || $y1 <= $ry0 || $y0 >= $ry1} {
+      continue
+    }
+    if {$x0 >= $rx0 && $x1 <= $rx1 && $y0 >= $ry0 && $y1 <= $ry1} {
+      return $group
+    }
+    return NULL
+  }
+  return ""
+}
+
+# The free site nearest X Y for a cell WIDTH wide, inside the box {x0 y0 x1 y1} that the way allows,
+# as {x y orientation group}, where group is that of the region that holds the site or "", or {} if
+# there is none. A step along the way costs a third of a step across it.
+proc free_site {rows spans regions width x y box} {
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set best {}
+  set best_cost {}
+  foreach row $rows {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {$row_y < $box_y0 || $row_y > $box_y1} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set taken [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}]
+    set first [expr {max([$row_box xMin], $box_x0)}]
+    set first [expr {[$row_box xMin] + (($first - [$row_box xMin] + $site - 1) / $site) * $site}]
+    set last [expr {min([$row_box xMax], $box_x1) - $width}]
+    for {set cx $first} {$cx <= $last} {incr cx $site} {
+      set cost [expr {abs($cx - $x) / 3.0 + abs($row_y - $y)}]
+      if {$best_cost ne "" && $cost >= $best_cost} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $cx + $width && [lindex $span 1] > $cx} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
+        continue
+      }
+      set group [region_of $regions $cx $row_y [expr {$cx + $width}] [$row_box yMax]]
+      if {$group ne "NULL"} {
+        set best [list $cx $row_y [$row getOrient] $group]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
 set before [eco_snapshot]
 global_route -start_incremental
 set rerouted {}
+set planned {}
 foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
   set bterm [$block findBTerm $port]
   set reg [$block findInst "u_clock_gen.${port}\$_DFF_P_"]
@@ -130,21 +237,91 @@ foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
     lappend names ${port}_output_net_$index
   }
   lappend names $port
+  # Each cell on a free site within a window round its point, east of and above none before it.
+  set window [expr {round(20.0 * $units)}]
+  set rows [$block getRows]
+  set regions [region_boxes $block]
+  set spans [row_spans $block $rows [list [expr {$edge_x - $window}] [expr {min($y0, $pin_y) - $window}] \
+    [expr {$x0 + $window}] [expr {max($y0, $pin_y) + $window}]]]
   set net [odb::dbNet_create $block [lindex $names 0]]
-  place_cell $block $inverter_master ${port}_output_inverter $qn_net $net $x0 $y0
+  set last_x [expr {$x0 + [$inverter_master getWidth]}]
+  set last_y $y0
   set index 0
-  foreach point $points {
+  foreach point [concat [list [list $x0 $y0]] $points] {
+    lassign $point x y
+    if {$index == 0} {
+      set master $inverter_master
+      set name ${port}_output_inverter
+      set in_net $qn_net
+    } else {
+      set master $buffer_master
+      set name ${port}_output_buffer_$index
+      set in_net $net
+      set net [odb::dbNet_create $block [lindex $names $index]]
+    }
+    set out_net $net
+    set width [$master getWidth]
+    if {$sign > 0} {
+      set box [list [expr {$x - $window}] $last_y [expr {min($x + $window, $last_x + $width)}] \
+        [expr {min($y + $window, $pin_y)}]]
+    } else {
+      set box [list [expr {$x - $window}] [expr {max($y - $window, $pin_y)}] \
+        [expr {min($x + $window, $last_x + $width)}] $last_y]
+    }
+    set site [free_site $rows $spans $regions $width $x $y $box]
+    if {![llength $site]} {
+      utl::warn FLW 997 "$name: no free site within 20 um of its point on the way; detailed placement puts it."
+      set site [list $x $y R0 ""]
+    }
+    lassign $site x y orient group
+    set inst [place_cell $block $master $name $in_net $out_net $x $y]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    # A cell on a site inside a region joins the region's group, so that detailed placement keeps it there.
+    if {$group ne ""} {
+      $group addInst $inst
+    }
+    set row_spans_y [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}]
+    dict set spans $y [lappend row_spans_y [list $x [expr {$x + $width}]]]
+    dict set planned $name [list $x $y]
+    set last_x $x
+    set last_y $y
     incr index
-    set next [odb::dbNet_create $block [lindex $names $index]]
-    place_cell $block $buffer_master ${port}_output_buffer_$index $net $next {*}$point
-    set net $next
   }
   $bterm connect $net
-  utl::info FLW 995 "$port: an inverter and $index buffers of its own from [$reg getName] to its pin."
+  utl::info FLW 995 "$port: an inverter and [expr {$index - 1}] buffers of its own from [$reg getName] to its pin."
 }
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Each new cell where it was put, and the length of each branch from cell to cell and on to the pin.
+dict for {name place} $planned {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($units)}]
+  if {$moved > 0} {
+    utl::warn FLW 998 "$name moved [format %.2f $moved] um in detailed placement."
+  }
+}
+foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
+  set reg [$block findInst "u_clock_gen.${port}\$_DFF_P_"]
+  set places [list [$reg getLocation]]
+  foreach name [lsort -dictionary [dict keys $planned ${port}_output_*]] {
+    if {[string match *inverter $name]} {
+      set places [linsert $places 1 [[$block findInst $name] getLocation]]
+    } else {
+      lappend places [[$block findInst $name] getLocation]
+    }
+  }
+  set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  lappend places [list [$pin_box xMin] [$pin_box yMin]]
+  set length 0
+  foreach from [lrange $places 0 end-1] to [lrange $places 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  utl::info FLW 999 "$port: [format %.1f [expr {$length / double($units)}]] um from cell to cell, register to pin."
+}
 
 set changed [eco_changed_nets $before]
 foreach name $rerouted {
