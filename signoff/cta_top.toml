@@ -1,5 +1,9 @@
 include = ["signoff/cta_top.limits.toml", "signoff/cta_top.coverage.toml"]
 design = "designs/cta_top.json"
+# The timing audit of the top (about 190,000 nets, the partitions through their views) takes about an
+# hour a mode at SS: the func audit ran past the 60-minute time-out in t09 and again in t11's first
+# whole run, where the shift audit ended just inside it. Each tool's time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/cta_top/synth/cta_top.v"
