@@ -302,3 +302,27 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0 (502 of 2,508 windows)
      - 22,128.3
      - `t10 <t10_top_output_ecos.rst>`_
+   * - t11
+     - ``cta_top``
+     - 199692d
+     - phase branches on free sites along their way (ECO); routed check, no
+       router violation; flat timing met in both modes at SS and FF
+     - +2.1
+     - 0
+     - +6.9 (FF)
+     - none
+     - 0
+     - n/a
+     - `t11 <t11_top_phase_branches.rst>`_
+   * - t11
+     - ``cta_top``
+     - 858b4f9
+     - whole sign-off run, recorded (first run stopped at 130 minutes on
+       the timing audit's time-out): 28 pass, clocks open (tool row)
+     - +9.6
+     - 0
+     - +8.1
+     - none
+     - 0 (502 of 2,508 windows)
+     - 22,128.3
+     - `t11 <t11_top_phase_branches.rst>`_

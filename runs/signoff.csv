@@ -25,8 +25,8 @@ cta_top,hold_slack_ns,0.008085
 cta_top,max_delays_ns,0.64
 cta_top,multicycles,1
 cta_top,period_ns,0.64
-cta_top,power_mw,423.174
-cta_top,setup_slack_ns,0.009582
+cta_top,power_mw,423.161
+cta_top,setup_slack_ns,0.009569
 cta_top,synth_cells,61719
 cta_top,timed_endpoints,88033
-cta_top,wire_length_um,2.88942e+06
+cta_top,wire_length_um,2.88921e+06
