@@ -17,10 +17,10 @@ when it only costs margin or corrects a count.
 The last column names the bench runs, models, checks and layout runs that
 cover each row, with their result on the current design: the RTL of ae2c7fb
 (unchanged since), the partition's layout of p08 to p12 and the top's
-layout of t10 (flow of 5e66fc0). On that design these were run:
+layout of t11 (flow of 199692d). On that design these were run:
 
 - the sign-off command's bench, coverage, mutants and gatesim checks at both
-  levels (p12, and the top's whole run t10), which run the bench on the RTL
+  levels (p12, and the top's whole run t11), which run the bench on the RTL
   and on the synthesized and final netlists,
 - the own checks of ``tools/checks.mk`` (``make checks``), which pass while
   each of their bad inputs fails as expected: the divider phase on the RTL
@@ -33,7 +33,7 @@ layout of t10 (flow of 5e66fc0). On that design these were run:
   which passes,
 - on the top's layout, ``make cta_top-flat-timing``,
   ``make cta_top-flat-clocks``, ``make cta_top-clocks`` and
-  ``make cta_top-views`` (record t10); on the top's final netlist of t10,
+  ``make cta_top-views`` (record t11); on the top's final netlist of t11,
   ``make divider-phase-netlist``, ``make reset-x-netlist``, the scan shift
   and ``make cta_top-equivalence``, which pass.
 
@@ -122,8 +122,10 @@ t01 to t06 and p01 to p08 are quoted from their records in ``runs/``.
        SS and +32.7 ps at FF, setup +51.8 ps at SS. On the layouts with the
        top's port buffers (t05 run 6, ``make cta_top-flat-timing``): hold
        +93.9 ps at SS and +49.4 ps at FF, setup +12.4 ps at SS and
-       +202.2 ps at FF. Now (t07 run 7): hold +92.8 ps at SS and +48.9 ps at
-       FF, setup +16.4 ps at SS and +204.6 ps at FF, no failing PHY input
+       +202.2 ps at FF. Run t07 run 7: hold +92.8 ps at SS and +48.9 ps at
+       FF, setup +16.4 ps at SS and +204.6 ps at FF. Now (t11): hold +92.8 ps
+       at SS and +48.9 ps at FF, setup +15.8 ps at SS and +204.6 ps at FF, no
+       failing PHY input
    * - R6
      - ``rst_rxN_n`` alone asserted the two thousand flops of the aligner
        and flit buffer asynchronously. They see the edge tens of picoseconds
@@ -174,8 +176,9 @@ t01 to t06 and p01 to p08 are quoted from their records in ``runs/``.
      - timing at SS on the first synthesized partition (run p01), then
        placed timing at SS within 5% of the period (runs p02 and t01: met).
        Routed, the partition meets setup at SS by +16.8 ps (run p07), and
-       flat timing of the top misses by 217.4 ps on ``clk_half`` at SS
-       (run t04, open)
+       flat timing of the top missed by 217.4 ps on ``clk_half`` at SS
+       (run t04). Now (t11): flat timing of the top meets setup at SS in
+       ``func``, +9.1 ps at worst (``clk_half``), and at FF
    * - R10
      - The pass-through bus takes about 92% of the M6 tracks over the
        partition band after straps and the router's adjustment.
@@ -265,4 +268,5 @@ t01 to t06 and p01 to p08 are quoted from their records in ``runs/``.
        each partition's middle): VDD 1.37% and VSS 1.47% against 2%, each ``cta_port`` again counted
        at its own run's 19.71 mW (p09). Run t10, on the layout of 5e66fc0:
        VDD 1.38% and VSS 1.47%, each ``cta_port`` at the 19.71 mW of its
-       own run p12. Now: pass
+       own run p12. Run t11, on the layout of 199692d: VDD 1.37% and VSS
+       1.47%, each ``cta_port`` again at 19.71 mW. Now: pass

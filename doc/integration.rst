@@ -358,13 +358,13 @@ M7 is outside these 3%.
      - 2.0% (12.6 mV)
      - the M7 pins to the top's cells, the SRAM pins and each partition's M5
        supply pins
-     - 1.38% VDD and 1.47% VSS, worst 9.26 mV (t10)
+     - 1.37% VDD and 1.47% VSS, worst 9.26 mV (t11)
    * - ``cta_port``
      - 1.0% (6.3 mV)
      - the partition's M5 supply pins to its cells
      - 0.45% VDD, 0.33% VSS (p08, p09)
 
-The top's sign-off run t10 puts the whole block at 423.2 mW at SS on the
+The top's sign-off run t11 puts the whole block at 423.2 mW at SS on the
 ``workload`` run, about 673 mA at 0.63 V: each partition counted at the
 19.71 mW of its own run (p09), the SRAMs at the powers that their views and
 ``signoff/cta_top.limits.toml`` state (364.7 mW of macros in all, the
@@ -501,7 +501,7 @@ Open items
 ----------
 
 The partition is signed off (p08 to p10 and p12, and the release run p11).
-The top's whole run t10 (layout of 5e66fc0) says SIGNOFF OPEN, with one
+The top's whole run t11 (layout of 199692d) says SIGNOFF OPEN, with one
 check open: the clocks check's port skew of ``clk_core``, under a ``tool:``
 row of ``signoff/pending``; 28 checks passed. ``signoff/pending`` lists what
 stays open:
@@ -509,17 +509,16 @@ stays open:
 - ``cta_top`` clocks: sign-off's port skew of ``clk_core`` counts the
   registers that ``[[timing.offset]]`` lists as clocked apart into the mean
   that the port registers are held to (a ``tool:`` row); the project's own
-  measurement gives 0.1 ps at SS against 32 ps (t10).
-- Insertion delay at SS across the hierarchy: ``clk_core`` 767.8 ps,
-  ``clk_half`` 836.1 ps and ``clk_qtr`` 841.0 ps against 650 and 765 ps
-  (t10).
-- Flat timing of the top with its partitions, which the sign-off command
-  does not judge: setup at the ``phase_half`` and ``phase_qtr`` outputs
-  -9.9 and -8.6 ps at SS in ``func``, counted from a reference register
-  inside a partition; ``func`` at FF and ``shift`` at SS and FF are met
-  (t10; README, Open items). The chip's logic that samples ``phase_*``
-  should allow for these outputs arriving up to 10 ps later than the
-  budget of 256 ps states at SS.
+  measurement gives 0.1 ps at SS against 32 ps (t11).
+- Insertion delay at SS across the hierarchy: ``clk_core`` 767.9 ps,
+  ``clk_half`` 836.2 ps and ``clk_qtr`` 840.9 ps against 650 and 765 ps
+  (t11).
+
+Flat timing of the top with its partitions, which the sign-off command does
+not judge, is met at SS and FF in ``func`` and ``shift`` (t11); the
+``phase_half`` and ``phase_qtr`` outputs have +29.7 and +27.4 ps of setup at
+SS against the budget of 256 ps, counted from a reference register inside a
+partition.
 
 These have not been measured:
 

@@ -539,7 +539,13 @@ A second ECO on the routed database
 and gives it a branch of its own: an inverter on the register's ``QN``, then
 a ``BUFx12f`` every 60 um west along the register's row and north along the
 west edge to the pin. The buffers that drove only the old branch to the port
-are taken out (record t10).
+are taken out (record t10). Each cell of the branch takes a free site within
+20 um of its point such that the branch never turns back east or south, and
+joins the group of a placement region that holds its site, since detailed
+placement keeps other cells out of the register slices' regions and had moved
+buffers up to 30 um off the way (555 um where the way is 480). The branches
+are now 481 um long, and flat timing meets both outputs at SS with 27 ps and
+more (record t11).
 
 Resets
 ------
@@ -812,7 +818,8 @@ database by kind; a cell that can't be classed fails the count. Taps,
 fillers and decaps are not counted as placed logic. The partition's figures
 are those of the layout that the sign-off runs p08 and p09 judged; the top's
 are those of t10 (flow of 5e66fc0), the layout of the whole run t10, whose
-two ECO stages after routing added 16 cells and took out 6; the top's
+two ECO stages after routing added 16 cells and took out 6; t11 (199692d)
+has the same counts; the top's
 placement is that of t07 run 7, which the later flow still builds.
 
 .. list-table:: Cells by kind
