@@ -23,10 +23,11 @@ proc input_iterms {inst} {
   return $inputs
 }
 
-# A cell of MASTER named NAME, placed at X Y (database units), its input on IN_NET and its output on
-# OUT_NET; returns the cell.
-proc place_cell {block master name in_net out_net x y} {
+# A cell of MASTER named NAME, placed at X Y (database units) in ORIENT, its input on IN_NET and its
+# output on OUT_NET; returns the cell.
+proc place_cell {block master name in_net out_net x y {orient R0}} {
   set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   foreach iterm [$inst getITerms] {

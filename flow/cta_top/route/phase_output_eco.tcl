@@ -185,6 +185,7 @@ set before [eco_snapshot]
 global_route -start_incremental
 set rerouted {}
 set planned {}
+set branches {}
 foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
   set bterm [$block findBTerm $port]
   set reg [$block findInst "u_clock_gen.${port}\$_DFF_P_"]
@@ -232,34 +233,25 @@ foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
   }
 
   # The new branch: the inverter beside the register, then the buffers, the last driving the port.
-  set names {}
-  for {set index 0} {$index < [llength $points]} {incr index} {
-    lappend names ${port}_output_net_$index
+  # Each cell takes a free site within a window round its point, east of and above none before it.
+  set cells [list [list $inverter_master ${port}_output_inverter $x0 $y0]]
+  set index 0
+  foreach point $points {
+    incr index
+    lappend cells [list $buffer_master ${port}_output_buffer_$index {*}$point]
   }
-  lappend names $port
-  # Each cell on a free site within a window round its point, east of and above none before it.
   set window [expr {round(20.0 * $units)}]
   set rows [$block getRows]
   set regions [region_boxes $block]
   set spans [row_spans $block $rows [list [expr {$edge_x - $window}] [expr {min($y0, $pin_y) - $window}] \
     [expr {$x0 + $window}] [expr {max($y0, $pin_y) + $window}]]]
-  set net [odb::dbNet_create $block [lindex $names 0]]
   set last_x [expr {$x0 + [$inverter_master getWidth]}]
   set last_y $y0
-  set index 0
-  foreach point [concat [list [list $x0 $y0]] $points] {
-    lassign $point x y
-    if {$index == 0} {
-      set master $inverter_master
-      set name ${port}_output_inverter
-      set in_net $qn_net
-    } else {
-      set master $buffer_master
-      set name ${port}_output_buffer_$index
-      set in_net $net
-      set net [odb::dbNet_create $block [lindex $names $index]]
-    }
-    set out_net $net
+  set net $qn_net
+  set position 0
+  dict set branches $port [list [$reg getLocation]]
+  foreach cell $cells {
+    lassign $cell master name x y
     set width [$master getWidth]
     if {$sign > 0} {
       set box [list [expr {$x - $window}] $last_y [expr {min($x + $window, $last_x + $width)}] \
@@ -274,9 +266,10 @@ foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
       set site [list $x $y R0 ""]
     }
     lassign $site x y orient group
-    set inst [place_cell $block $master $name $in_net $out_net $x $y]
-    $inst setOrient $orient
-    $inst setLocation $x $y
+    # The last cell drives the port's net, which keeps the port's name.
+    set out_net [odb::dbNet_create $block [expr {$name eq [lindex $cells end 1] ? $port : "${port}_output_net_$position"}]]
+    incr position
+    set inst [place_cell $block $master $name $net $out_net $x $y $orient]
     # A cell on a site inside a region joins the region's group, so that detailed placement keeps it there.
     if {$group ne ""} {
       $group addInst $inst
@@ -284,12 +277,13 @@ foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
     set row_spans_y [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}]
     dict set spans $y [lappend row_spans_y [list $x [expr {$x + $width}]]]
     dict set planned $name [list $x $y]
+    dict lappend branches $port $name
+    set net $out_net
     set last_x $x
     set last_y $y
-    incr index
   }
   $bterm connect $net
-  utl::info FLW 995 "$port: an inverter and [expr {$index - 1}] buffers of its own from [$reg getName] to its pin."
+  utl::info FLW 995 "$port: an inverter and [expr {[llength $cells] - 1}] buffers of its own from [$reg getName] to its pin."
 }
 global_connect
 detailed_placement
@@ -304,15 +298,10 @@ dict for {name place} $planned {
     utl::warn FLW 998 "$name moved [format %.2f $moved] um in detailed placement."
   }
 }
-foreach port [lsort [lmap port [get_ports phase_*] { get_full_name $port }]] {
-  set reg [$block findInst "u_clock_gen.${port}\$_DFF_P_"]
-  set places [list [$reg getLocation]]
-  foreach name [lsort -dictionary [dict keys $planned ${port}_output_*]] {
-    if {[string match *inverter $name]} {
-      set places [linsert $places 1 [[$block findInst $name] getLocation]]
-    } else {
-      lappend places [[$block findInst $name] getLocation]
-    }
+dict for {port branch} $branches {
+  set places [list [lindex $branch 0]]
+  foreach name [lrange $branch 1 end] {
+    lappend places [[$block findInst $name] getLocation]
   }
   set pin_box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
   lappend places [list [$pin_box xMin] [$pin_box yMin]]
