@@ -15,7 +15,9 @@ module cta_flit_aligner (
   output logic         retry_request,
   output logic [7:0]   expected_seq,
   output logic         crc_error,
-  output logic         discard
+  output logic         discard,
+  output logic         lock_event,
+  output logic [1:0]   lock_epoch
 );
 
   localparam int BUFFER_DEPTH = 20;
@@ -344,6 +346,23 @@ module cta_flit_aligner (
         locked <= ~slip;
         pass_seen <= 1'b0;
       end
+    end
+  end
+
+  // LOCK REPORT
+  // The epoch field of the flit that completes the lock is the partner's epoch, which the credit
+  // counter needs after rst_n because the block keeps no epoch over it.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      lock_event <= 1'b0;
+    end else begin
+      lock_event <= verdict_valid && epoch_pending == decision_epoch && !locked && verdict_pass && pass_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_valid) begin
+      lock_epoch <= header_epoch_pending;
     end
   end
 

@@ -165,6 +165,8 @@ module cta_port #(
   logic [7:0]   expected_seq;
   logic         crc_error;
   logic         discard;
+  logic         lock_event;
+  logic [1:0]   lock_epoch;
 
   cta_flit_aligner u_flit_aligner (
     .clk           (clk_core),
@@ -182,7 +184,9 @@ module cta_port #(
     .retry_request (retry_request),
     .expected_seq  (expected_seq),
     .crc_error     (crc_error),
-    .discard       (discard)
+    .discard       (discard),
+    .lock_event    (lock_event),
+    .lock_epoch    (lock_epoch)
   );
 
   // SLOT DECODER
@@ -246,6 +250,8 @@ module cta_port #(
     .fabric_word_desc  (fabric_word_desc),
     .retry_request     (retry_request),
     .expected_seq      (expected_seq),
+    .lock_event        (lock_event),
+    .lock_epoch        (lock_epoch),
     .crd_valid         (crd_valid),
     .crd_init          (crd_init),
     .crd_req           (crd_req),
@@ -277,7 +283,8 @@ module cta_port #(
   logic [2:0] events;
   logic [2:0] events_pending;
 
-  assign events = {retry_request, discard, crc_error};
+  // A request loaded as the port reset falls never leaves on crd_retry, so it is not counted either
+  assign events = {retry_request & port_rst_n, discard, crc_error};
 
   // events are collected over a half period and shown for the next one, because the queue manager samples on clk_half
   always_ff @(posedge clk_core) begin
