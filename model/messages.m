@@ -12,8 +12,12 @@ const
   WINDOW         : 2;  -- partner retry buffer
   LINK_DEPTH     : 2;
   MESSAGE_SLOTS  : 2;
-  PORT_RESETS    : 2;
-  QUEUE_DEPTH    : 6;  -- the pools plus one abort slot for each port reset
+  RESETS         : 2;  -- port resets and rst_n together
+  QUEUE_DEPTH    : 6;  -- the pools plus one abort slot for each reset
+
+  -- The old rst_n rule returns the epoch to 0 and advertises at release. It lets
+  -- stale flits through and is kept to show that fault.
+  OLD_RESET_RULE : false;
 
 -- Sequence numbers carry one bit more than the flit header, so that a flit from
 -- another lap of the sequence is told apart. Every sequence number is kept
@@ -57,6 +61,7 @@ type
     retry          : boolean;
     retry_sequence : sequence_t;
     ack            : sequence_t;
+    epoch          : boolean;  -- initial advertisement
   end;
 
 var
@@ -75,11 +80,12 @@ var
 
   -- RECEIVER
   in_reset         : boolean;
-  resets_left      : 0..PORT_RESETS;
+  resets_left      : 0..RESETS;
   locked           : boolean;
   replay_wait      : boolean;
   expected         : sequence_t;
   epoch            : boolean;
+  epoch_known      : boolean;                        -- false from rst_n to the first advertisement
   decoder_position : position_t;
   request_parity   : boolean;
   outstanding      : array [channel_t] of credit_t;  -- slots past the decoder, aborts aside
@@ -118,9 +124,14 @@ begin
   return s % SEQUENCE_SPACE;
 end;
 
+function advertised() : boolean;
+begin
+  return !in_reset & epoch_known;
+end;
+
 function synchronized() : boolean;
 begin
-  return !in_reset & !(update.valid & update.init);
+  return advertised() & !(update.valid & update.init);
 end;
 
 function in_block(c : channel_t) : 0..QUEUE_DEPTH + REQUEST_POOL + 1;
@@ -147,11 +158,12 @@ end;
 
 -- Credits held by the partner, carried by flits not yet accepted, counted in the
 -- block and on their way back add up to each pool. While an initial
--- advertisement is on its way it stands in for the partner count.
+-- advertisement is on its way it stands in for the partner count. Before it is
+-- sent, rst_n may have dropped slots whose credits the partner still misses.
 function credits_balance() : boolean;
 var total : array [channel_t] of 0..3 * MAX_POOL + WINDOW;
 begin
-  if in_reset then
+  if !advertised() then
     if update.valid & update.init then
       for c : channel_t do
         if update.credit[c] + outstanding[c] > pool(c) then
@@ -220,7 +232,7 @@ end;
 
 function idle() : boolean;
 begin
-  return !in_reset & hold_count = 0 & queue_count = 0 & !freeing_valid
+  return advertised() & hold_count = 0 & queue_count = 0 & !freeing_valid
          & link_count = 0 & !update.valid & partner_next = 0
          & forall c : channel_t do partner_credit[c] = pool(c) end;
 end;
@@ -237,6 +249,7 @@ begin
     end;
     update.retry := false;
     undefine update.retry_sequence;
+    undefine update.epoch;
   endif;
   update.ack := expected;
 end;
@@ -256,6 +269,22 @@ begin
   undefine update.retry;
   undefine update.retry_sequence;
   undefine update.ack;
+  undefine update.epoch;
+end;
+
+procedure advertise();
+begin
+  epoch := !epoch;
+  update.valid := true;
+  update.init := true;
+  update.epoch := epoch;
+  for c : channel_t do
+    assert outstanding[c] = in_block(c) "credit counter differs from the slots in the block";
+    update.credit[c] := pool(c) - outstanding[c];
+  end;
+  update.retry := false;
+  undefine update.retry_sequence;
+  update.ack := 0;
 end;
 
 -- QUEUES
@@ -371,6 +400,8 @@ end;
 
 -- START
 
+-- The port and the partner start after the power-up advertisement, which both
+-- hold as epoch 1 (true).
 startstate "reset"
 begin
   for c : channel_t do
@@ -378,7 +409,7 @@ begin
   end;
   partner_send := 0;
   partner_next := 0;
-  partner_epoch := false;
+  partner_epoch := true;
   partner_position := 0;
   undefine partner_buffer;
 
@@ -386,11 +417,12 @@ begin
   close_update();
 
   in_reset := false;
-  resets_left := PORT_RESETS;
+  resets_left := RESETS;
   locked := true;
   replay_wait := false;
   expected := 0;
-  epoch := false;
+  epoch := true;
+  epoch_known := true;
   decoder_position := 0;
   request_parity := false;
   for c : channel_t do
@@ -495,7 +527,7 @@ begin
     undefine partner_buffer;
     partner_send := 0;
     partner_next := 0;
-    partner_epoch := !partner_epoch;
+    partner_epoch := update.epoch;
     partner_position := 0;
   else
     for c : channel_t do
@@ -607,11 +639,22 @@ begin
   request_retry();
 end;
 
+-- After rst_n the first advertisement steps from the epoch of the flit that
+-- completes the lock, which is a null flit when the link is empty.
 rule "aligner locks"
   !locked & !in_reset
 ==>
 begin
   locked := true;
+  if !epoch_known then
+    if link_count > 0 then
+      epoch := link[0].epoch;
+    else
+      epoch := partner_epoch;
+    endif;
+    epoch_known := true;
+    advertise();
+  endif;
 end;
 
 -- Four CRC failures in a row pass through replay wait, so lock is lost only there.
@@ -645,23 +688,57 @@ end;
 
 -- A port reset outlasts the trip of the last initial advertisement to the
 -- partner plus the flight of a flit, so no flit of an older partner epoch is
--- left when it ends.
+-- left when it ends. After rst_n every earlier update has arrived as well,
+-- because the advertisement is held and cannot absorb one.
 rule "port reset released"
-  in_reset & !(update.valid & update.init)
+  in_reset & !(update.valid & update.init) & (epoch_known | !update.valid)
   & forall i : 0..LINK_DEPTH - 1 do i < link_count -> link[i].epoch = partner_epoch end
 ==>
 begin
   in_reset := false;
-  epoch := !epoch;
-  update.valid := true;
-  update.init := true;
+  if epoch_known then
+    advertise();
+  endif;
+end;
+
+-- BLOCK RESET
+
+-- rst_n asserts the port reset and clears the whole port, the queue included.
+-- The partner does not see it. The order checks at the fabric start again,
+-- because a message cut by rst_n gets no abort slot.
+rule "block reset asserted"
+  resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  in_reset := true;
+  locked := false;
+  replay_wait := true;
+  expected := 0;
+  if OLD_RESET_RULE then
+    epoch := false;
+  else
+    epoch_known := false;
+    undefine epoch;
+  endif;
+  decoder_position := 0;
+  request_parity := false;
   for c : channel_t do
-    assert outstanding[c] = in_block(c) "credit counter differs from the slots in the block";
-    update.credit[c] := pool(c) - outstanding[c];
+    outstanding[c] := 0;
   end;
-  update.retry := false;
-  undefine update.retry_sequence;
-  update.ack := 0;
+
+  for e : entry_t do
+    tracker[e].valid := false;
+    undefine tracker[e].line;
+  end;
+  undefine hold;
+  hold_count := 0;
+  undefine queue;
+  queue_count := 0;
+  undefine freeing;
+  freeing_valid := false;
+  fabric_position := 0;
+  fabric_parity := false;
 end;
 
 -- HOLD QUEUE, FABRIC AND FREES
@@ -724,7 +801,7 @@ begin
   if !freeing.abort then
     outstanding[freeing.channel] := outstanding[freeing.channel] - 1;
   endif;
-  if !in_reset & !freeing.abort then
+  if advertised() & !freeing.abort then
     open_update();
     update.credit[freeing.channel] := update.credit[freeing.channel] + 1;
   endif;

@@ -8,7 +8,7 @@ MODEL_CC    ?= cc
 MODEL_LIMIT ?= 300
 
 .PHONY: model model-tools
-.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.checker
+.PRECIOUS: $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.checker
 
 model: $(foreach name,$(MODELS),$(MODEL_BUILD)/$(name).log)
 
@@ -17,6 +17,16 @@ model-tools:
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-tools
 	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads 2 --output $@ $<
+
+# The message model under the old rst_n rule must fail (make model MODELS=messages-old-reset)
+$(MODEL_BUILD)/messages-old-reset.m: $(MODEL_DIR)/messages.m
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  OLD_RESET_RULE : \)false;/\1true;/' $< > $@.tmp
+	grep -q "^  OLD_RESET_RULE : true;" $@.tmp
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	$(RUMUR) --threads 2 --output $@ $<
 
 $(MODEL_BUILD)/%.checker: $(MODEL_BUILD)/%.c
