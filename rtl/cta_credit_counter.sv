@@ -121,7 +121,7 @@ module cta_credit_counter #(
     for (int channel = 0; channel < 4; channel++) begin
       if (advertise) begin
         update[channel] = available_next[channel];
-      end else if (port_active) begin
+      end else if (port_rst_n && port_active) begin
         update[channel] = 8'(returned[channel]);
       end else begin
         update[channel] = 8'd0;
@@ -146,7 +146,7 @@ module cta_credit_counter #(
     end else begin
       port_active <= port_rst_n && (port_active || advertise);
       epoch_known <= epoch_known || advertise;
-      crd_valid <= advertise || (port_active && returned_any);
+      crd_valid <= advertise || (port_rst_n && port_active && returned_any);
       crd_init <= advertise;
       crd_req <= update[0];
       crd_rsp <= update[1];
@@ -171,7 +171,7 @@ module cta_credit_counter #(
   end
 
   return_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    returned_any && (port_active || advertise) |=> crd_valid)
+    returned_any && port_rst_n && (port_active || advertise) |=> crd_valid)
     else $error("credit counter: return of a taken word not sent");
 
 endmodule
