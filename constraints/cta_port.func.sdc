@@ -47,9 +47,15 @@ set_output_delay {*}$core_outside -max 300 [get_ports crd_*]
 set_output_delay {*}$core_outside -min 0 [get_ports crd_*]
 
 # DIVIDER PHASE
-# From clk_core registers above the partition: 40% of the cycle for clock-to-output and column wire.
-set_input_delay {*}$core_outside -max 256 [get_ports {phase_half phase_qtr}]
-set_input_delay {*}$core_outside -min 0 [get_ports {phase_half phase_qtr}]
+# The top's phase registers are clocked at the end of its balancing chain, and their nets run to all
+# eight partitions. After the top's clock tree they reached the farthest partition's pin about 370 ps
+# after this partition's mean register clock at SS, net of the clock pessimism that the top removes,
+# and the nearest one at least 37 ps after it at FF (237 ps after its clk_core pin, whose registers
+# are clocked at most 200 ps after the pin; record p13). The budgets keep 30 ps of that for the top's
+# routing and 7 ps for hold. The 256 ps budget used before let the enable of the 64 descriptor
+# registers grow until the top missed it by 43 ps.
+set_input_delay {*}$core_outside -max 400 [get_ports {phase_half phase_qtr}]
+set_input_delay {*}$core_outside -min 30 [get_ports {phase_half phase_qtr}]
 
 # CONFIGURATION AND FREES
 # From clk_half and clk_qtr registers in the column above. The divided clocks reach their registers

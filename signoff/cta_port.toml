@@ -65,6 +65,15 @@ input_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# The phase inputs come from the top's phase registers, which are clocked late in the top's tree
+# (constraints/cta_port.func.sdc, DIVIDER PHASE).
+[[timing.port]]
+name = "phase_*"
+modes = ["func"]
+input_ns = [0.030, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "rst_rx_n"
 modes = ["func"]
