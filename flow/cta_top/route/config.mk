@@ -44,6 +44,16 @@ export PHASE_HOLD_CELL = HB4xp67_ASAP7_75t_R
 # The delay cell that it adds after the moved one, for sign-off's hold on that path.
 export PHASE_EXTRA_CELL = HB2xp67_ASAP7_75t_R
 
+# The hold cells that route/phase_trim_eco.tcl takes out of the chains ahead of phase_half and
+# phase_qtr (about 41 ps each at SS and 16 at FF), and the delay cells it puts on the quarter divider's
+# own input to phase_qtr (about 57 and 20 ps each).
+export PHASE_HALF_TRIM = 2
+export PHASE_SHARED_TRIM = 3
+export PHASE_QUARTER_CELLS = HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+
+# The setup below which route/launch_vt_eco.tcl gives a partition input's launch register an SLVT cell.
+export LAUNCH_VT_TARGET = 15
+
 # The phase outputs' own branches (route/phase_output_eco.tcl): an inverter on each phase register's
 # QN, then one buffer every 60 um on the way to the port.
 export PHASE_OUTPUT_INVERTER = INVx4_ASAP7_75t_SL
