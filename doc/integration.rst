@@ -109,8 +109,9 @@ is released the block comes out of reset in this order:
 2. The ``clk_half`` and ``clk_qtr`` domains release through their
    synchronizers.
 3. Each partition is released four core cycles after the ``clk_qtr`` domain.
-4. Each enabled port hunts for the flit boundary and sends its initial credit
-   advertisement (``crd_pN_valid`` and ``crd_pN_init``).
+4. Each enabled port hunts for the flit boundary and, once its aligner has
+   locked, sends its initial credit advertisement (``crd_pN_valid`` and
+   ``crd_pN_init``).
 
 While ``rst_n`` is asserted the divided clocks stop, ``fab_pN_valid`` and the
 AXI4-Lite ready and valid outputs are 0, and no credit update leaves.
@@ -396,10 +397,15 @@ these rules:
   partner may free its retry buffer up to that number, and the buffer must
   hold fewer than 128 flits.
 - When the partner takes ``crd_pN_init`` it discards its retry buffer,
-  numbers its next protocol flit 0 and stamps its flits with the epoch on
-  ``crd_pN_epoch``.
-- A port reset must last longer than one round trip of the link, from
-  ``crd_pN_init`` at the packer to a flit of the partner at the PHY.
+  numbers its next protocol flit 0 and stamps every flit, null flits
+  included, with the epoch on ``crd_pN_epoch``.
+- The partner sends flits without a break, null flits when it has nothing
+  else, also while it waits for ``crd_pN_init``. After ``rst_n`` the port
+  reads the partner's epoch from these flits and sends ``crd_pN_init`` only
+  once its aligner has locked on them.
+- A port reset, ``rst_n`` included, must last longer than one round trip of
+  the link, from ``crd_pN_init`` at the packer to a flit of the partner at
+  the PHY.
 - Retry requests may be lost on the way to the partner. Credit updates,
   acknowledgements and ``crd_pN_init`` must not be.
 
@@ -413,7 +419,11 @@ Fabric interface
   the gearbox uses it with no skid buffer. It may be held low for any time.
   The port then fills its queue and withholds credits, and no data is lost.
 - A slot with abort set closes a data or CXL.io message that a port reset
-  cut. Its payload is 0, and the fabric must treat the message as cut.
+  cut. Its payload is 0, and the fabric must treat the message as cut. With
+  ``fab_pN_ready`` at 1 it reaches ``fab_pN_*`` at most 49 core cycles after
+  ``rst_rxN_n`` falls (Bravoite-CTA interface, section "Messages").
+- ``rst_n`` cuts open messages without an abort slot. The fabric must treat
+  every open message of the block as cut when ``rst_n`` is asserted.
 
 Pass-through bus
 ----------------
@@ -421,8 +431,12 @@ Pass-through bus
 ``pt_in`` (1,056 bits) enters on the west edge and ``pt_out`` leaves on the
 east edge exactly two ``clk_qtr`` cycles later, through one register stage
 in a strip at each edge. The latency is fixed. The bus has no reset and no
-flow control, so ``pt_out`` is unknown for two ``clk_qtr`` cycles after
-power-up. It crosses the die on M6 over the partition band, where M6 was at
+flow control, and it stops with ``clk_qtr`` while ``rst_n`` is asserted:
+``pt_in`` is not sampled and ``pt_out`` holds its last value until the
+divided clocks start again. At power-up ``pt_out`` is unknown until two
+``clk_qtr`` cycles after ``rst_n`` is first released. The neighbouring
+adapter must keep its bus idle while ``rst_n`` is asserted (``phase_qtr`` is
+0 then). It crosses the die on M6 over the partition band, where M6 was at
 most 72.7% used in the top's global route (t03). The bench run
 ``pass_through`` checks the latency, and passed in the partition's sign-off
 run 4 (p07).

@@ -64,7 +64,10 @@ Resets
 
 ``rst_n`` and ``rst_rx0_n`` to ``rst_rx7_n`` are active low and asynchronous.
 Every reset is asserted asynchronously and released through a synchronizer in
-the domain it resets.
+the domain it resets. Below, edges are rising ``clk_core`` edges counted from
+a pin change or a handshake: edge 1 is the first after a pin change, a
+handshake's own edge is edge 0, and an output leaves at edge *k* when its
+register loads at that edge.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -79,14 +82,26 @@ the domain it resets.
        aligner, decoder, tracker, credit counter, port output)
      - pass-through bus data registers
      - ``fab_pN_valid`` 0, ``s_axi_awready``, ``s_axi_wready``,
-       ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` 0, ``crd_pN_*``
-       valid outputs 0, PHY beats not written; divided clocks stopped
+       ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` 0, PHY beats
+       not written; divided clocks stopped. The last credit update, retry
+       request and step of ``crd_ack_seq`` leave at edge 2 after the pin
+       falls, and ``crd_pN_*`` valid outputs are 0 from edge 3
    * - ``rst_rxN_n``
      - port N: both FIFO pointers, aligner, CRC checkers, flit buffer, slot
        decoder, retry state, expected sequence number; alignment restarts
      - port N's order tracker, snoop hold queue, credit counts of slots past
        the decoder, port output, the queue and everything at the top
-     - port N: PHY beats not written, no credit update, no retry request
+     - port N: PHY beats not written. The last credit update and retry
+       request leave at edge 2 after the pin falls and the last step of
+       ``crd_ack_seq`` (a flit accepted) at edge 3. ``crd_ack_seq`` is 0 from
+       edge 4
+   * - CONTROL write that clears enable
+     - as ``rst_rxN_n``, on the core side of port N only
+     - as ``rst_rxN_n``, and the FIFO write side
+     - port N: with E = H + 2N + 4, where H is the edge of the write's
+       handshake, the last flit is accepted at E (``crd_ack_seq`` steps at
+       E + 1), the last credit update and retry request leave at E, and
+       ``crd_ack_seq`` is 0 from E + 2
 
 Port N's partition sees ``rst_n`` as its ``rst_n`` pin, driven by
 ``cta_clock_gen``: it is asserted asynchronously with ``rst_n`` and released on
@@ -112,11 +127,19 @@ While the port reset is asserted (and for as long as ``cfg_enable`` is 0):
 
 When the port reset ends and ``cfg_enable`` is 1, the aligner hunts for the
 flit boundary, the expected sequence number is 0 in replay wait, and one
-initial credit advertisement (``crd_init``) is sent in the first core cycle
-after the release, with each pool less the slots of that channel still in the
-block, and with the next epoch on ``crd_epoch``. The link partner restarts
-its sequence numbers at 0 in that epoch when it takes ``crd_init`` (see
-Epochs).
+initial credit advertisement (``crd_init``) is sent with each pool less the
+slots of that channel still in the block, and with the next epoch on
+``crd_epoch``. It leaves at edge 5 after ``rst_rxN_n`` rises, and at edge
+H + 2N + 5 after a CONTROL write that sets enable (H its handshake's edge).
+After ``rst_n`` it waits for the aligner to lock (see Epochs): it leaves 2
+edges after the CRC verdict of the flit that completes the lock, which is 9
+edges after the ``clk_rx`` edge that writes that flit's last beat, and at
+the earliest at edge 30 after ``rst_n`` rises at the top (edge 19 after the
+partition's ``rst_n`` pin, with 68-byte flits). The link partner restarts its
+sequence numbers at 0 in that epoch when it takes ``crd_init``. No credit
+update leaves before the initial advertisement. A word's credit reaches
+``crd_*`` four core cycles after its fabric handshake, in ``crd_init`` if
+that leaves on or after that edge, otherwise in an update.
 
 The flops in the divided domains that drive a top port's valid or ready
 (``fab_pN_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
@@ -397,7 +420,7 @@ Partition ports (``cta_port``)
      - ``clk_core``, read on ``clk_half``
      - north
      - one half period high for each CRC failure, discarded flit and retry
-       request
+       request that leaves on ``crd_retry``
    * - ``qw_valid``, ``qw_half``
      - out
      - 1 each
@@ -497,7 +520,8 @@ beat in steps of four bytes. A 256-byte flit always starts at byte 0 of a beat.
      - sequence number of a protocol flit, modulo 256
    * - 15:14
      - epoch
-     - the link partner's epoch: the value of the last ``crd_epoch`` it took
+     - the link partner's epoch: the value of the last ``crd_epoch`` it took,
+       carried by every flit
 
 A null or reserved-type flit that passes its CRC carries no slots, takes no
 sequence number and is dropped silently.
@@ -605,9 +629,17 @@ A message may continue into the next flit.
 
 When a port reset is asserted while a data or CXL.io message is open (one to
 three of its slots delivered), the port emits one abort slot on that channel
-within 8 core cycles: valid, eom and abort set, payload 0, after the
-message's delivered slots. Abort slots take no credit and return none. Each
-port reset adds at most two of them beyond the credit pools. After the reset
+within 8 core cycles of the edge at which the core-side port reset is
+asserted (edge 2 after ``rst_rxN_n`` falls) to the decoder's output: valid,
+eom and abort set, payload 0, after the message's delivered slots. Each slot
+that the hold queue releases restarts the port output's flush, so the word
+that carries the abort is closed at ``qw_*`` at the latest at edge 35 after
+the pin falls, and reaches ``fab_pN_*`` at edge 49 if ``fab_pN_ready`` is 1.
+A fabric that holds ``fab_pN_ready`` low delays it behind every earlier
+word. Abort slots take no credit and return none. Each
+port reset adds at most two of them beyond the credit pools. ``rst_n`` cuts
+open messages without an abort slot, so the fabric must treat every open
+message of the block as cut when ``rst_n`` is asserted. After the reset
 the channel's count starts again at 0.
 
 Receive protocol
@@ -659,8 +691,8 @@ protocol flit of the port's epoch that passes its CRC is handled by
      - drop, count discard
 
 In replay wait, a further retry request from E is sent every 512 core cycles
-until a flit is accepted; while the aligner hunts, the timer runs and its
-requests are held back. Because flits are taken only by sequence number, a
+until a flit is accepted. The timer also runs while the aligner hunts, and a
+request that falls due then is dropped. Because flits are taken only by sequence number, a
 second replay caused by a repeated request is discarded as duplicates, and no
 flit is delivered twice or ahead of an earlier one. A request is one cycle of
 ``crd_retry`` with ``crd_retry_seq`` = E. ``crd_ack_seq`` is E at all times.
@@ -673,15 +705,24 @@ Epochs
 ~~~~~~
 
 The epoch keeps flits that the link partner sent before it saw a port reset
-from being taken after it. The port's epoch is 0 after ``rst_n`` and steps by
-one, modulo 4, with every ``crd_init``, which carries the new value on
-``crd_epoch``. When the partner takes ``crd_init`` it replaces its credit
-counts, discards its retry buffer, numbers its next protocol flit 0 and
-stamps its flits with the new epoch. Null flits carry no epoch that is
-checked. A flit of an old epoch can therefore be taken only if four initial
-advertisements are sent within one round trip of the link (``crd_init`` to
-the partner and a flit back), which the integration must not allow: a port
-reset must last longer than that round trip.
+from being taken after it. The port's epoch steps by one, modulo 4, with
+every ``crd_init``, which carries the new value on ``crd_epoch``. When the
+partner takes ``crd_init`` it replaces its credit counts, discards its retry
+buffer, numbers its next protocol flit 0 and stamps its flits with the new
+epoch. The port checks the epoch of protocol flits only. A flit of an old
+epoch can therefore be taken only if four initial advertisements are sent
+within one round trip of the link (``crd_init`` to the partner and a flit
+back), which the integration must not allow: a port reset, ``rst_n``
+included, must last longer than that round trip.
+
+``rst_n`` clears the port's epoch (``crd_epoch`` reads 0), and the partner
+does not see it. After ``rst_n`` the port therefore holds its first
+``crd_init`` until the aligner locks, and advertises the epoch field of the
+flit that completed the lock plus one. Because ``rst_n`` lasts longer than a
+round trip, every flit that arrives after its release and before the partner
+takes that ``crd_init`` carries the partner's old epoch, so none of them is
+taken. The partner must therefore send flits, null flits when it has nothing
+else, while it waits for ``crd_init``.
 
 The verdict of a flit's CRC is known 3 core cycles after its last beat is
 written into the flit buffer. The flit buffer holds one flit plus the verdict
@@ -774,14 +815,18 @@ words in all.
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, 12-bit byte address, on ``clk_half``. The slave takes
+AXI4-Lite, 32-bit data, 12-bit byte address, on ``clk_half``. Address bits 1:0
+are ignored. The slave takes
 one transaction at a time. ``s_axi_awready`` and ``s_axi_wready`` are 1
 together, for one cycle, when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are
 1 and no write is in progress; ``s_axi_arready`` is 1 for one cycle when
 ``s_axi_arvalid`` is 1 and no read is in progress. The ready outputs are
 registered, so they rise at the earliest one cycle after the valid inputs.
-Reads and writes are independent, one of each at a time, and a read that
-meets a write to the same register in one cycle returns the old value. A read
+Reads and writes are independent, one of each at a time. A read that meets a
+write to the same register in one cycle returns the old value, and a read
+whose handshake is later than the write's returns the written value, also
+before the write response. A transaction whose response is pending when
+``rst_n`` is asserted gets no response. A read
 returns at most 24 ``clk_half`` cycles after its handshake (ID and CONFIG
 after 1 cycle, port N's registers after 2N + 3), a write response at most 24
 cycles after its handshake. Writes to ID and CONFIG answer OKAY and change
@@ -855,7 +900,7 @@ used and has no port.
      - RETRIES
      - RW
      - 0
-     - [15:0] retry requests sent
+     - [15:0] retry requests sent (cycles of ``crd_pN_retry``)
    * - base + 0x10
      - OVERFLOWS
      - RW
@@ -866,7 +911,8 @@ The counters are 16 bits and stop at 0xFFFF. A write sets a counter to the
 written value plus any event of that same ``clk_half`` cycle, so no event is
 lost. The flit mode may be changed only while the port is disabled. Clearing
 enable acts on the partition as a port reset of its core side, and setting it
-again starts alignment and sends a new initial advertisement. A register
+again starts alignment and sends a new initial advertisement. Writing 1 to an
+enable that is 1 has no effect. A register
 write reaches the partition, and a partition event reaches its counter,
 within 8 ``clk_half`` cycles.
 
@@ -875,5 +921,9 @@ Pass-through bus
 
 ``pt_out`` equals ``pt_in`` of exactly two ``clk_qtr`` cycles earlier, with
 the first stage at the west edge and the second at the east edge. The data
-registers have no reset, so ``pt_out`` is unknown for two cycles after power
-up.
+registers have no reset, and ``clk_qtr`` stops while ``rst_n`` is asserted.
+From edge 1 after ``rst_n`` falls to edge *R* (see Divider phase after
+reset), ``pt_in`` is not sampled and ``pt_out`` keeps its last value, and
+sampling resumes at edge *R+1*. At power-up ``pt_out`` is unknown until two ``clk_qtr`` cycles
+after ``rst_n`` is first released (edge *R+5*). The neighbouring adapter must
+keep its bus idle while ``rst_n`` is asserted (``phase_qtr`` is 0 then).

@@ -268,7 +268,10 @@ and be taken, which broke the credit balance, so every protocol flit now
 carries a 2-bit epoch that steps with each ``crd_init``, and a flit of another
 epoch is dropped as a discard without a retry. Four advertisements within one
 round trip of the link would let an old flit through again, so a port reset
-must last longer than that round trip (see the integration notes). Failed, discarded and
+must last longer than that round trip (see the integration notes). ``rst_n``
+clears the epoch with the rest of the block, so after it the port reads the
+partner's epoch from the flit on which the aligner locks and advertises the
+next one. Failed, discarded and
 duplicate flits take no queue space, and no flit is delivered twice or ahead
 of an earlier one.
 
@@ -366,8 +369,8 @@ at the fabric. A held snoop's credit is therefore withheld until the snoop has
 been released and taken. Each update returns the slots of one fabric word, at
 most four per channel. During a port reset no update leaves. Slots past the
 decoder keep draining, and their frees reduce the outstanding counts without
-returning credit. When the reset ends, one initial advertisement (``crd_init``)
-gives each pool less the slots of that channel still in the block. Because it
+returning credit. When the reset ends (after ``rst_n``, once the aligner has
+locked), one initial advertisement (``crd_init``) gives each pool less the slots of that channel still in the block. Because it
 replaces the packer's credits, no credit is returned twice.
 
 **Pools against the queue.** A port's queue holds 256 words, and a word
@@ -915,6 +918,20 @@ Two changes followed, each for a cause that the layout showed:
   (about 50 hold buffers on that path, t05).
 
 The bench, coverage and mutants ran again on both (p08, t06).
+
+Two more followed for faults of the receive protocol that the message model
+and the bench show (record p13):
+
+- 1204d2b and 26c512a, ``cta_flit_aligner``, ``cta_credit_counter``: after
+  ``rst_n`` the first ``crd_init`` waits for the aligner's lock and steps from
+  the epoch of the flit that completes it, because an epoch cleared by
+  ``rst_n`` could equal the one the partner held and let its stale flit 0
+  through (Bravoite-CTA interface, section "Epochs"). Bench run
+  ``block_reset_epoch`` and the message model's old-rule copy show the
+  fault.
+- 1204d2b, ``cta_port``: the status event of a retry request is gated with
+  the port reset as ``crd_retry`` is, so RETRIES counts only requests that
+  leave. Bench run ``retry_reset_sweep`` shows the fault.
 
 - A partition fills the south part of its column. Above it, from west to
   east, sit the header SRAM in orientation MY, the logic channel of about
