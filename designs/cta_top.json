@@ -133,9 +133,9 @@
    "+test=workload",
    "+test=back_to_back",
    "+test=snoop_collide",
-   "+test=crc_retry",
+   "+test=crc_retry,retry_reset_sweep",
    "+test=port_reset",
-   "+test=block_reset",
+   "+test=block_reset,block_reset_epoch",
    "+test=backpressure",
    "+test=registers",
    "+test=pass_through",

@@ -16,6 +16,7 @@ package cta_ref_pkg;
   localparam int MESSAGE_SLOTS = 4;
   localparam int CREDIT_DEADLINE = 12;      // core cycles from the fabric handshake to crd_*
   localparam int RETRY_REPEAT = 512;        // core cycles between repeated retry requests
+  localparam int TAG_SLACK = 48;            // core cycles from a flit's first beat to its tags: 16 beats in, the crossing, the verdict, 16 out
   localparam int FLIT_BYTES_68 = 68;
   localparam int FLIT_BYTES_256 = 256;
   localparam int NO_WORD = 32'h7fffffff;
@@ -220,6 +221,7 @@ package cta_ref_pkg;
     bit [45:0] line;
     int index;                      // acceptance order inside its epoch
     longint order;                  // acceptance order over the whole run
+    longint accepted_edge;
     int epoch;
     cta_flit flit;
     int word = NO_WORD;             // fabric word that carried it
@@ -253,7 +255,9 @@ package cta_ref_pkg;
     int pool [4];
 
     // receive state
-    int port_epoch;                 // 0 after rst_n, one more at every crd_init
+    int port_epoch;                 // 0 after rst_n, then the epoch of the last crd_init
+    int partner_epoch;              // epoch field of the last good flit to arrive
+    bit held;                       // in a reset or disabled, so arriving flits are dropped
     bit locked;
     bit replay_wait;
     int expected;                   // E, modulo 256
@@ -274,6 +278,8 @@ package cta_ref_pkg;
     longint longest_return;         // core cycles from handshake to crd_*, over definite frees
     int slots_delivered;
     cta_slot responses_by_line [bit [45:0]][$];
+    longint tag_taken [int];        // core edge at which the fabric took the last response of each tag
+    longint now;                    // core edge of the current cycle
 
     // credit return deadlines, per channel: handshake edge, slots, may have been advertised instead
     longint pending_edge [4][$];
@@ -316,6 +322,12 @@ package cta_ref_pkg;
       epoch = current();
       epoch.closed = 1'b1;
       start_epoch();
+      held = 1'b1;
+    endfunction
+
+    // The port reset ends, or the port is enabled again.
+    function void resume();
+      held = 1'b0;
     endfunction
 
     function void block_reset();
@@ -324,6 +336,7 @@ package cta_ref_pkg;
         epochs[i].lost = 1'b1;
       end
       responses_by_line.delete();
+      tag_taken.delete();
       for (int c = 0; c < 4; c++) begin
         pending_edge[c].delete();
         pending_slots[c].delete();
@@ -334,6 +347,7 @@ package cta_ref_pkg;
       episode_sequence.delete();
       port_epoch = 0;
       start_epoch();
+      held = 1'b1;
     endfunction
 
     // RECEIVE SIDE
@@ -348,6 +362,8 @@ package cta_ref_pkg;
       header_kind = int'(flit.bytes[0][1:0]);
       sequence_number = int'({flit.bytes[1][5:0], flit.bytes[0][7:6]});
       flit_epoch = int'(flit.bytes[1][7:6]);
+      if (good) partner_epoch = flit_epoch;
+      if (held) return;
 
       // Hunting ends before the first flit sent after training.
       if (!locked) begin
@@ -420,6 +436,7 @@ package cta_ref_pkg;
         end
         item.index = epoch.slots.size();
         item.order = order_count++;
+        item.accepted_edge = now;
         item.epoch = epoch.id;
         item.flit = flit;
         epoch.slots.push_back(item);
@@ -471,7 +488,7 @@ package cta_ref_pkg;
           report_error(port, $sformatf("word %0d position %0d: %s slot with tag %0d", word_count, j, channel_name(channel), field[10:5]));
         end
         counts[channel]++;
-        take_slot(channel, field[3], payload, j);
+        take_slot(channel, field[3], payload, j, int'(field[10:5]), handshake);
       end
       if (!descriptor[0]) report_error(port, $sformatf("word %0d taken with no valid slot", word_count));
       for (int c = 0; c < 4; c++)
@@ -507,7 +524,7 @@ package cta_ref_pkg;
       return text;
     endfunction
 
-    function void take_slot(int channel, bit eom, bit [127:0] payload, int position);
+    function void take_slot(int channel, bit eom, bit [127:0] payload, int position, int tag, longint handshake);
       cta_epoch epoch;
       cta_slot item;
       int found;
@@ -572,6 +589,14 @@ package cta_ref_pkg;
       if (channel == CHANNEL_RESPONSE && word_count >= item.deadline_word)
         report_error(port, $sformatf("word %0d: response to line %012h left after a later snoop to that line (word %0d)",
                      word_count, item.line, item.deadline_word));
+
+      // A tag is free again only once the fabric has taken the response that held it.
+      if (channel == CHANNEL_RESPONSE) begin
+        if (tag_taken.exists(tag) && item.accepted_edge + TAG_SLACK < tag_taken[tag])
+          report_error(port, $sformatf("word %0d: response tag %0d on a slot accepted at core edge %0d, before the fabric took the last response with that tag at edge %0d",
+                       word_count, tag, item.accepted_edge, tag_taken[tag]));
+        tag_taken[tag] = handshake;
+      end
     endfunction
 
     // A slot that is no track's head: early, late, damaged or never sent
@@ -716,6 +741,7 @@ package cta_ref_pkg;
     endfunction
 
     function void credit_tick(longint handshake);
+      now = handshake;
       for (int c = 0; c < 4; c++)
         while (pending_edge[c].size() > 0 && handshake - pending_edge[c][0] > CREDIT_DEADLINE) begin
           if (!pending_optional[c][0])

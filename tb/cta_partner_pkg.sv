@@ -7,7 +7,7 @@ package cta_partner_pkg;
 
   typedef enum int {
     LINK_DOWN,                      // ignores everything, including crd_init
-    LINK_WAIT,                      // waits for crd_init
+    LINK_WAIT,                      // sends null flits and waits for crd_init
     LINK_UP
   } link_state_t;
 
@@ -21,8 +21,7 @@ package cta_partner_pkg;
     int training_left;
     int training_flits_68 = 44;     // hunt through every boundary after lost beats
     int training_flits_256 = 36;
-    int training_flits_aligned = 6; // the stream starts on a flit boundary
-    bit aligned_start;
+    bit unseen_reset;               // a reset it did not see may bring a new crd_init while up
 
     // credits
     int credit [4];
@@ -43,9 +42,14 @@ package cta_partner_pkg;
     int outgoing_offset;
     int outgoing_total;
     longint cycle;
+    int latency;                    // cycles on the link each way
+    bit wire_valid[$];
+    bit [127:0] wire_data[$];
+    cta_flit wire_start[$];         // flit whose first byte is in the beat, or null
 
     // traffic
     bit auto_traffic;
+    bit idle_nulls;                 // null flits when there is nothing else to send
     int formats[$];
     int line_pool = 64;
     int snoop_percent = 50;
@@ -91,22 +95,29 @@ package cta_partner_pkg;
       outgoing_total = 0;
     endfunction
 
-    // After a reset: wait for crd_init, sending nulls meanwhile when `early` is set
-    function void restart(bit early);
+    // After a reset: null flits until crd_init, because after rst_n the port advertises only once it has locked
+    function void restart();
       state = LINK_WAIT;
-      streaming = early;
-      aligned_start = !early;
+      streaming = 1'b1;
     endfunction
 
     // Block reset under a running PHY: the byte stream goes on with null flits.
     function void relink(bit accept_init);
       withdraw_unstarted();
       state = accept_init ? LINK_WAIT : LINK_DOWN;
-      aligned_start = 1'b0;
     endfunction
 
     function void accept_next_init();
       if (state == LINK_DOWN) state = LINK_WAIT;
+    endfunction
+
+    // rst_n that the partner does not see: it goes on in its epoch until the next crd_init reaches it
+    function void miss_reset();
+      if (state == LINK_UP) unseen_reset = 1'b1;
+    endfunction
+
+    function bit takes_init();
+      return state == LINK_WAIT || (state == LINK_UP && unseen_reset);
     endfunction
 
     function void withdraw_unstarted();
@@ -121,10 +132,11 @@ package cta_partner_pkg;
     // CREDIT INTERFACE
     function void initial_credits(int counts [4], int new_epoch, bit expect_full);
       if (state == LINK_DOWN) return;
-      if (state == LINK_UP) begin
+      if (state == LINK_UP && !unseen_reset) begin
         report_error(port, "second initial advertisement without a reset");
         return;
       end
+      unseen_reset = 1'b0;
       for (int c = 0; c < 4; c++) begin
         if (counts[c] > pool[c])
           report_error(port, $sformatf("initial advertisement of %0d %s credits, pool is %0d", counts[c], channel_name(c), pool[c]));
@@ -143,8 +155,7 @@ package cta_partner_pkg;
       extra.delete();
       state = LINK_UP;
       streaming = 1'b1;
-      if (aligned_start) training_left = training_flits_aligned;
-      else training_left = wide ? training_flits_256 : training_flits_68;
+      training_left = wide ? training_flits_256 : training_flits_68;
     endfunction
 
     function void credits_returned(int counts [4]);
@@ -333,19 +344,39 @@ package cta_partner_pkg;
           end
         end
       end
-      if (auto_traffic || outgoing_total % 16 != 0) begin
+      if (auto_traffic || idle_nulls || outgoing_total % 16 != 0) begin
         push_wire(null_flit(1'b1));
         return 1'b1;
       end
       return 1'b0;
     endfunction
 
-    // One clk_rx cycle
+    // One clk_rx cycle at the port. The reference model takes each flit as its first beat arrives.
     function void next_beat(output bit valid, output bit [127:0] data);
+      cta_flit started;
+      send_beat(valid, data, started);
+      if (latency > 0) begin
+        wire_valid.push_back(valid);
+        wire_data.push_back(data);
+        wire_start.push_back(started);
+        valid = 1'b0;
+        started = null;
+        if (wire_valid.size() > latency) begin
+          valid = wire_valid.pop_front();
+          data = wire_data.pop_front();
+          started = wire_start.pop_front();
+        end
+      end
+      if (started != null) model.receive_flit(started);
+    endfunction
+
+    // One clk_rx cycle at the partner. A beat holds the first byte of one flit at most.
+    function void send_beat(output bit valid, output bit [127:0] data, output cta_flit started);
       cta_flit flit;
       cycle++;
       data = {$urandom, $urandom, $urandom, $urandom};
       valid = 1'b0;
+      started = null;
       if (!streaming) return;
       if (rate_match_step > 0.0) begin
         rate_match_level += rate_match_step;
@@ -359,7 +390,10 @@ package cta_partner_pkg;
       valid = 1'b1;
       for (int i = 0; i < 16; i++) begin
         flit = outgoing[0];
-        if (outgoing_offset == 0) start_flit(flit);
+        if (outgoing_offset == 0) begin
+          start_flit(flit);
+          started = flit;
+        end
         data[8 * i +: 8] = flit.bytes[outgoing_offset];
         outgoing_offset++;
         if (outgoing_offset == flit.size()) begin
@@ -375,7 +409,6 @@ package cta_partner_pkg;
       int counts [4];
       int slots;
       flit.start_time = real'(cycle);
-      model.receive_flit(flit);
       if (flit.kind == FLIT_NULL) begin
         null_sent++;
         return;

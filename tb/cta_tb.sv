@@ -28,6 +28,15 @@ module cta_tb;
   localparam int BLOCK_RESET_TO_INIT = 32;
   localparam int ENABLE_TO_INIT = 2 * REGISTER_REACH + 8;
 
+  // Until a port has advertised once after rst_n, it advertises only when its aligner locks. From the
+  // worst boundary the aligner slips 16 times on 68-byte flits (four bytes each) or 15 times on
+  // 256-byte flits (a beat each). A slip costs the failing flit and the one framed behind it, and two
+  // passes lock, so the hunt takes 34 flits of 4.25 beats, or 32 flits of 16 beats and a skipped beat
+  // per slip. crd_init follows the last beat of the locking flit by 5 cycles. Two cycles more cover a
+  // rate-matching idle and the clk_rx offset.
+  localparam int HUNT_TO_INIT_68 = 1 + (34 * 17 + 3) / 4 + 5 + 2;
+  localparam int HUNT_TO_INIT_256 = 32 * 16 + 15 + 5 + 2;
+
   // CLOCKS AND RESETS
   string test_name;
   real core_period = 640.0;
@@ -316,6 +325,7 @@ module cta_tb;
   logic [63:0] fabric_prev_desc [PORTS] = '{default: 0};
   int ready_percent [PORTS] = '{default: 0};
   bit ready_hold [PORTS] = '{default: 0};
+  int take_limit [PORTS] = '{default: -1};  // words the fabric may still take, -1 for any
   int words_taken [PORTS] = '{default: 0};
   int last_ack [PORTS] = '{default: 0};
   bit quiet [PORTS] = '{default: 0};
@@ -325,6 +335,9 @@ module cta_tb;
   int last_retry_sequence [PORTS] = '{default: 0};
   int episodes_matched [PORTS] = '{default: 0};
   longint init_deadline [PORTS] = '{default: 0};
+  bit epoch_known [PORTS] = '{default: 0};  // the port has advertised since rst_n
+  longint init_edge [PORTS] = '{default: 0};
+  bit cutting [PORTS] = '{default: 0};      // rst_rxN_n just asserted, a request may still leave
   logic [1055:0] pt_history[$];
   bit axi_prev_awready = 0;
   bit axi_prev_arready = 0;
@@ -426,49 +439,117 @@ module cta_tb;
   endfunction
 
   // CREDIT INTERFACE
+  // The port's side is checked at its pins, and the outputs of each core cycle reach the link partner
+  // after the link's latency.
+  typedef struct packed {
+    logic       live;
+    logic       valid;
+    logic       init;
+    logic       full_init;
+    logic [7:0] request;
+    logic [7:0] response;
+    logic [7:0] data;
+    logic [7:0] io;
+    logic [1:0] epoch;
+    logic       retry;
+    logic [7:0] retry_sequence;
+    logic [7:0] ack;
+    longint     at_edge;
+  } credit_word_t;
+
+  credit_word_t credit_wire [PORTS][$];
+
   function automatic void check_credit_port(int p);
     int counts [4];
-    int ack;
-    if (block_in_reset || partners[p] == null) return;
-    if ($isunknown({crd_valid[p], crd_retry[p]})) begin
-      fail($sformatf("crd_p%0d_valid or retry unknown", p));
-      return;
-    end
-    if (quiet[p] && (crd_valid[p] || crd_retry[p]))
-      report_error(p, $sformatf("credit update (valid %b) or retry (%b) while the port is in reset", crd_valid[p], crd_retry[p]));
-    if (!crd_valid[p] && {crd_req[p], crd_rsp[p], crd_data[p], crd_io[p]} !== '0)
-      report_error(p, $sformatf("credit counts %0d %0d %0d %0d without crd_valid", crd_req[p], crd_rsp[p], crd_data[p], crd_io[p]));
-    if (crd_valid[p] && !crd_init[p] && {crd_req[p], crd_rsp[p], crd_data[p], crd_io[p]} == '0)
-      report_error(p, "credit update that returns nothing");
-    if (init_deadline[p] != 0 && core_edge > init_deadline[p] && partners[p].state == LINK_WAIT) begin
-      report_error(p, $sformatf("no initial advertisement by core edge %0d", init_deadline[p]));
-      init_deadline[p] = 0;
-    end
-    if (crd_valid[p]) begin
-      counts[CHANNEL_REQUEST] = crd_req[p];
-      counts[CHANNEL_RESPONSE] = crd_rsp[p];
-      counts[CHANNEL_DATA] = crd_data[p];
-      counts[CHANNEL_IO] = crd_io[p];
-      if (crd_init[p]) begin
-        $display("%0.3f ns: port %0d initial credits %0d %0d %0d %0d in epoch %0d", $realtime / 1000.0, p,
-                 counts[0], counts[1], counts[2], counts[3], crd_epoch[p]);
-        init_deadline[p] = 0;
-        if (crd_epoch[p] != 2'((models[p].port_epoch + 1) % 4))
-          report_error(p, $sformatf("initial advertisement in epoch %0d after epoch %0d", crd_epoch[p], models[p].port_epoch));
-        models[p].port_epoch = int'(crd_epoch[p]);
-        if (partners[p].state == LINK_WAIT) models[p].credit_advertised();
-        partners[p].initial_credits(counts, int'(crd_epoch[p]), expect_full_init[p]);
-        last_ack[p] = 0;
-      end else begin
-        if (trace) $display("%0.3f ns: port %0d credits %0d %0d %0d %0d at core edge %0d", $realtime / 1000.0, p, counts[0], counts[1], counts[2], counts[3], core_edge);
-        models[p].credit_returned(counts, core_edge);
-        partners[p].credits_returned(counts);
+    int expected_epoch;
+    credit_word_t word;
+    if (partners[p] == null) return;
+    word = '0;
+    word.at_edge = core_edge;
+    if (!block_in_reset) begin
+      if ($isunknown({crd_valid[p], crd_retry[p]})) begin
+        fail($sformatf("crd_p%0d_valid or retry unknown", p));
+        return;
       end
+      if (quiet[p] && (crd_valid[p] || crd_retry[p]))
+        report_error(p, $sformatf("credit update (valid %b) or retry (%b) while the port is in reset", crd_valid[p], crd_retry[p]));
+      if (!crd_valid[p] && {crd_req[p], crd_rsp[p], crd_data[p], crd_io[p]} !== '0)
+        report_error(p, $sformatf("credit counts %0d %0d %0d %0d without crd_valid", crd_req[p], crd_rsp[p], crd_data[p], crd_io[p]));
+      if (crd_valid[p] && !crd_init[p] && {crd_req[p], crd_rsp[p], crd_data[p], crd_io[p]} == '0)
+        report_error(p, "credit update that returns nothing");
+      if (init_deadline[p] != 0 && core_edge > init_deadline[p] && partners[p].takes_init()) begin
+        report_error(p, $sformatf("no initial advertisement by core edge %0d", init_deadline[p]));
+        init_deadline[p] = 0;
+      end
+      if (crd_valid[p]) begin
+        counts[CHANNEL_REQUEST] = crd_req[p];
+        counts[CHANNEL_RESPONSE] = crd_rsp[p];
+        counts[CHANNEL_DATA] = crd_data[p];
+        counts[CHANNEL_IO] = crd_io[p];
+        if (crd_init[p]) begin
+          $display("%0.3f ns: port %0d initial credits %0d %0d %0d %0d in epoch %0d", $realtime / 1000.0, p,
+                   counts[0], counts[1], counts[2], counts[3], crd_epoch[p]);
+          init_deadline[p] = 0;
+          // After rst_n the port steps from the epoch on the partner's flits, after a port reset from its own.
+          if (epoch_known[p]) begin
+            expected_epoch = (models[p].port_epoch + 1) % 4;
+            if (crd_epoch[p] != 2'(expected_epoch))
+              report_error(p, $sformatf("initial advertisement in epoch %0d after epoch %0d", crd_epoch[p], models[p].port_epoch));
+          end else begin
+            expected_epoch = (models[p].partner_epoch + 1) % 4;
+            if (crd_epoch[p] != 2'(expected_epoch))
+              report_error(p, $sformatf("initial advertisement in epoch %0d after rst_n, expected %0d as the link partner's flits carry epoch %0d",
+                           crd_epoch[p], expected_epoch, models[p].partner_epoch));
+          end
+          models[p].port_epoch = int'(crd_epoch[p]);
+          epoch_known[p] = 1'b1;
+          init_edge[p] = core_edge;
+          if (partners[p].takes_init()) models[p].credit_advertised();
+        end else begin
+          if (trace) $display("%0.3f ns: port %0d credits %0d %0d %0d %0d at core edge %0d", $realtime / 1000.0, p, counts[0], counts[1], counts[2], counts[3], core_edge);
+          models[p].credit_returned(counts, core_edge);
+        end
+      end
+      if (crd_epoch[p] !== 2'(models[p].port_epoch))
+        report_error(p, $sformatf("crd_epoch %b, the port's epoch is %0d", crd_epoch[p], models[p].port_epoch));
+      if (crd_retry[p] && crd_retry_seq[p] != crd_ack_seq[p])
+        report_error(p, $sformatf("crd_retry_seq %0d differs from crd_ack_seq %0d", crd_retry_seq[p], crd_ack_seq[p]));
+      word.live = 1'b1;
+      word.valid = crd_valid[p];
+      word.init = crd_init[p];
+      word.full_init = expect_full_init[p];
+      word.request = crd_req[p];
+      word.response = crd_rsp[p];
+      word.data = crd_data[p];
+      word.io = crd_io[p];
+      word.epoch = crd_epoch[p];
+      word.retry = crd_retry[p];
+      word.retry_sequence = crd_retry_seq[p];
+      word.ack = crd_ack_seq[p];
     end
-    if (crd_epoch[p] !== 2'(models[p].port_epoch))
-      report_error(p, $sformatf("crd_epoch %b, the port's epoch is %0d", crd_epoch[p], models[p].port_epoch));
-    if (crd_retry[p]) check_retry(p);
-    ack = int'(crd_ack_seq[p]);
+    if (partners[p].latency == 0) begin
+      deliver_credits(p, word);
+    end else begin
+      credit_wire[p].push_back(word);
+      while (credit_wire[p].size() > partners[p].latency) deliver_credits(p, credit_wire[p].pop_front());
+    end
+  endfunction
+
+  function automatic void deliver_credits(int p, credit_word_t word);
+    int counts [4];
+    int ack;
+    if (!word.live) return;
+    counts = '{int'(word.request), int'(word.response), int'(word.data), int'(word.io)};
+    if (word.valid && word.init) begin
+      partners[p].initial_credits(counts, int'(word.epoch), word.full_init);
+      last_ack[p] = 0;
+    end else if (word.valid) begin
+      partners[p].credits_returned(counts);
+    end
+    // Requests sent before rst_n still reach the partner, but the port's count starts again.
+    if (word.retry && word.at_edge > reset_edge) check_retry(p, int'(word.retry_sequence), word.at_edge);
+    else if (word.retry) partners[p].retry(int'(word.retry_sequence));
+    ack = int'(word.ack);
     if (partners[p].state == LINK_UP) begin
       if (((ack - last_ack[p]) & 255) > 1) report_error(p, $sformatf("crd_ack_seq moved from %0d to %0d in one cycle", last_ack[p], ack));
       partners[p].acknowledge(ack);
@@ -477,23 +558,20 @@ module cta_tb;
   endfunction
 
   // A retry opens an episode the model expects, or repeats the last one after 512 cycles.
-  function automatic void check_retry(int p);
-    int sequence_number;
-    sequence_number = int'(crd_retry_seq[p]);
-    if (trace) $display("%0.3f ns: port %0d retry from %0d at core edge %0d", $realtime / 1000.0, p, sequence_number, core_edge);
-    if (partners[p].state != LINK_UP) report_error(p, "retry request before the initial advertisement");
-    if (crd_retry_seq[p] != crd_ack_seq[p])
-      report_error(p, $sformatf("crd_retry_seq %0d differs from crd_ack_seq %0d", crd_retry_seq[p], crd_ack_seq[p]));
+  // A request may still leave in the few cycles after rst_rxN_n is asserted, when the partner is already down.
+  function automatic void check_retry(int p, int sequence_number, longint retry_edge);
+    if (trace) $display("%0.3f ns: port %0d retry from %0d at core edge %0d", $realtime / 1000.0, p, sequence_number, retry_edge);
+    if (partners[p].state != LINK_UP && !cutting[p]) report_error(p, "retry request before the initial advertisement");
     // After a lost alignment the repeat may be held back while the port hunts, so any multiple of 512 counts.
     if (retry_pulses[p] > 0 && sequence_number == last_retry_sequence[p] &&
-        (core_edge - last_retry_edge[p] == RETRY_REPEAT ||
-         (models[p].alignment_lost && (core_edge - last_retry_edge[p]) % RETRY_REPEAT == 0))) begin
+        (retry_edge - last_retry_edge[p] == RETRY_REPEAT ||
+         (models[p].alignment_lost && (retry_edge - last_retry_edge[p]) % RETRY_REPEAT == 0))) begin
       // repeat of an unanswered request
     end else if (episodes_matched[p] < models[p].episode_sequence.size()) begin
       if (sequence_number != models[p].episode_sequence[episodes_matched[p]])
         report_error(p, $sformatf("retry from %0d, expected from %0d", sequence_number, models[p].episode_sequence[episodes_matched[p]]));
       episodes_matched[p]++;
-    end else if (sequence_number == 0 && partners[p].acked == 0 && partners[p].state == LINK_UP) begin
+    end else if (sequence_number == 0 && partners[p].acked == 0 && (partners[p].state == LINK_UP || cutting[p])) begin
       // Every link starts in replay wait, so the timer asks for flit 0 until one is accepted. Flits the
       // model already took were dropped while the port still hunted, which the counters don't show.
       if (models[p].expected != 0) begin
@@ -502,10 +580,10 @@ module cta_tb;
       end
     end else begin
       report_error(p, $sformatf("unexpected retry from %0d, %0d core cycles after the previous one", sequence_number,
-                   retry_pulses[p] > 0 ? core_edge - last_retry_edge[p] : -1));
+                   retry_pulses[p] > 0 ? retry_edge - last_retry_edge[p] : -1));
     end
     retry_pulses[p]++;
-    last_retry_edge[p] = core_edge;
+    last_retry_edge[p] = retry_edge;
     last_retry_sequence[p] = sequence_number;
     partners[p].retry(sequence_number);
   endfunction
@@ -532,6 +610,8 @@ module cta_tb;
     fabric_prev_data[p] = fab_data[p];
     fabric_prev_desc[p] = fab_desc[p];
     ready = !ready_hold[p] && ($urandom_range(99, 0) < ready_percent[p]);
+    if (take_limit[p] == 0) ready = 1'b0;
+    else if (take_limit[p] > 0 && ready && fab_valid[p] === 1'b1) take_limit[p]--;
     fab_ready[p] = ready;
     fabric_prev_ready[p] = ready;
   endfunction
@@ -756,6 +836,18 @@ module cta_tb;
     foreach (partners[p]) if (partners[p].state != LINK_UP) report_error(p, "no initial credit advertisement");
   endtask
 
+  // Every partner past the null flits it sends after crd_init
+  task automatic wait_trained(int limit);
+    bit all_trained;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      all_trained = 1'b1;
+      foreach (partners[p]) if (partners[p].state != LINK_UP || partners[p].training_left > 0) all_trained = 1'b0;
+      if (all_trained) return;
+      @(cycle_done);
+    end
+    foreach (partners[p]) if (partners[p].state != LINK_UP || partners[p].training_left > 0) report_error(p, "link partner still training");
+  endtask
+
   task automatic wait_link(int p, int limit);
     for (int cycle = 0; cycle < limit; cycle++) begin
       @(cycle_done);
@@ -765,8 +857,14 @@ module cta_tb;
   endtask
 
   // RESETS
-  // rst_n asserted at a chosen point of the current core cycle
-  task automatic assert_block_reset(bit keep_streaming);
+  // Allowance for the hunt before the first advertisement after rst_n, and for the first beat to arrive
+  function automatic int hunt_allowance(int p);
+    if (epoch_known[p]) return 0;
+    return (partners[p].wide ? HUNT_TO_INIT_256 : HUNT_TO_INIT_68) + partners[p].latency;
+  endfunction
+
+  // rst_n asserted at a chosen point of the current core cycle. Partners that miss it stay up.
+  task automatic assert_block_reset(bit keep_streaming, bit partners_miss_it = 1'b0);
     rst_n = 1'b0;
     block_in_reset = 1'b1;
     reset_edge = core_edge;
@@ -789,9 +887,11 @@ module cta_tb;
       fabric_prev_valid[p] = 1'b0;
       models[p].block_reset();
       models[p].credit_suspend();
-      if (keep_streaming) partners[p].relink(!partners[p].wide);
+      if (partners_miss_it) partners[p].miss_reset();
+      else if (keep_streaming) partners[p].relink(!partners[p].wide);
       else partners[p].down();
       expect_full_init[p] = 1'b1;
+      epoch_known[p] = 1'b0;
       episodes_matched[p] = 0;
       retry_pulses[p] = 0;
     end
@@ -802,8 +902,11 @@ module cta_tb;
   task automatic release_block_reset();
     rst_n = 1'b1;
     block_in_reset = 1'b0;
-    foreach (init_deadline[p]) init_deadline[p] = core_edge + BLOCK_RESET_TO_INIT;
-    foreach (partners[p]) if (partners[p].state == LINK_DOWN && !partners[p].streaming && !partners[p].wide) partners[p].restart(1'b0);
+    foreach (partners[p]) begin
+      if (partners[p].state == LINK_DOWN && !partners[p].streaming && !partners[p].wide) partners[p].restart();
+      models[p].resume();
+      init_deadline[p] = core_edge + BLOCK_RESET_TO_INIT + hunt_allowance(p);
+    end
   endtask
 
   // Flit size set through CONTROL, which needs the port disabled first
@@ -817,9 +920,10 @@ module cta_tb;
     wait_core(2 * REGISTER_REACH + 4);
     partners[p].wide = wide;
     if (partners[p].streaming) partners[p].accept_next_init();
-    else partners[p].restart(1'b0);
+    else partners[p].restart();
     write_expect(port_register(p, CONTROL), wide ? 32'h3 : 32'h1);
-    init_deadline[p] = core_edge + ENABLE_TO_INIT;
+    models[p].resume();
+    init_deadline[p] = core_edge + ENABLE_TO_INIT + hunt_allowance(p);
   endtask
 
   task automatic read_configuration();
@@ -850,6 +954,7 @@ module cta_tb;
       ready_percent[p] = 100;
       fab_ready[p] = 1'b1;
       expect_full_init[p] = 1'b1;
+      epoch_known[p] = 1'b0;
     end
     pt_in = random_bus();
 
@@ -875,9 +980,9 @@ module cta_tb;
     #(core_period / 3.0);
     rst_n = 1'b1;
     block_in_reset = 1'b0;
-    foreach (init_deadline[p]) init_deadline[p] = core_edge + BLOCK_RESET_TO_INIT;
     foreach (partners[p]) begin
-      if (!wide[p]) partners[p].restart(1'b0);
+      if (!wide[p]) partners[p].restart();
+      init_deadline[p] = core_edge + BLOCK_RESET_TO_INIT + hunt_allowance(p);
     end
     read_configuration();
     for (int p = 0; p < PORTS; p++) if (wide[p]) set_flit_size(p, 1'b1, 1'b1);
@@ -954,11 +1059,15 @@ module cta_tb;
     models[p].credit_suspend();
     partners[p].down();
     expect_full_init[p] = 1'b0;
+    cutting[p] = 1'b1;
     branches++;
     fork
       begin
         wait_core(4);
         if (rst_rx_n[p] === 1'b0) quiet[p] = 1'b1;
+        // Requests the model expects that had not left by now are cut by the reset.
+        while (models[p].episode_sequence.size() > episodes_matched[p]) void'(models[p].episode_sequence.pop_back());
+        cutting[p] = 1'b0;
         branches--;
       end
     join_none
@@ -968,8 +1077,9 @@ module cta_tb;
   task automatic release_port_reset(int p);
     quiet[p] = 1'b0;
     rst_rx_n[p] = 1'b1;
-    init_deadline[p] = core_edge + PORT_RESET_TO_INIT;
-    partners[p].restart(1'b1);
+    models[p].resume();
+    init_deadline[p] = core_edge + PORT_RESET_TO_INIT + hunt_allowance(p);
+    partners[p].restart();
   endtask
 
   // Leave a data message open at the port: its last flit is accepted, the rest never sent
@@ -1123,20 +1233,63 @@ module cta_tb;
   // requests in all, and the response at another word position in each case. Slots other than
   // requests that arrive behind the snoop reach the fabric first, because the snoop can't leave
   // the hold queue before the response's word is taken.
-  task automatic hold_snoop(int p, int requests, int case_number);
+  // With `taken` responses ahead at 68 bytes, the response to the line gets tag `taken`, since the
+  // tracker gives out its lowest free entry.
+  task automatic hold_snoop(int p, int requests, int case_number, int taken = 0);
     cta_flit flit;
-    cta_epoch epoch;
     bit [45:0] line;
-    int first;
-    int snoop;
     line = {6'(p), 28'h3C3C3C3, 6'(case_number), 6'h15};
     ready_hold[p] = 1'b1;
-    flit = partners[p].template_flit(2);
-    flit.slot[(p + 2 + 2 * case_number) % 4][53:8] = line;
+    if (taken == 0) begin
+      flit = partners[p].template_flit(2);
+      flit.slot[(p + 2 + 2 * case_number) % 4][53:8] = line;
+    end else begin
+      for (int i = 0; i < taken / 4; i++) partners[p].directed.push_back(partners[p].template_flit(2));
+      for (int i = 0; i < taken % 4 + 1; i++) begin
+        flit = partners[p].template_flit(5);
+        flit.slot[1][0] = 1'b0;
+        partners[p].directed.push_back(flit);
+      end
+      void'(partners[p].directed.pop_back());
+      flit.slot[0][53:8] = line;
+    end
     partners[p].directed.push_back(flit);
     wait_sent(p);
     wait_core(60);
     if (fab_valid[p] !== 1'b1) report_error(p, "response word not waiting at the fabric port");
+    snoop_behind(p, requests, line);
+  endtask
+
+  // A response alone at the last position of a word that waits at the fabric, the words ahead of it
+  // taken, and its tag from the middle of the tracker (one more than a multiple of four)
+  task automatic hold_snoop_alone(int p, int tag);
+    cta_flit flit;
+    bit [45:0] line;
+    line = {6'(p), 28'h3C3C3C3, 6'(3), 6'h15};
+    ready_hold[p] = 1'b1;
+    for (int i = 0; i < tag / 4; i++) partners[p].directed.push_back(partners[p].template_flit(2));
+    flit = partners[p].template_flit(8);
+    flit.slot[0][0] = 1'b0;
+    flit.slot[1][0] = 1'b0;
+    flit.slot[3][53:8] = line;
+    partners[p].directed.push_back(flit);
+    wait_sent(p);
+    wait_core(60);
+    take_limit[p] = tag / 4;
+    ready_hold[p] = 1'b0;
+    for (int waited = 0; waited < 400 && take_limit[p] > 0; waited++) wait_core(1);
+    wait_core(60);
+    if (fab_valid[p] !== 1'b1 || fab_desc[p][48] !== 1'b1 || fab_desc[p][50:49] !== 2'(CHANNEL_RESPONSE) ||
+        fab_desc[p][58:53] !== 6'(tag) || fab_data[p][3 * 128 + 8 +: 46] !== line)
+      report_error(p, $sformatf("bench failed to leave the response with tag %0d at the last position of the waiting word", tag));
+    snoop_behind(p, 4, line);
+  endtask
+
+  // The snoop and the slots behind it, then the fabric released
+  task automatic snoop_behind(int p, int requests, bit [45:0] line);
+    cta_epoch epoch;
+    int first;
+    int snoop;
     epoch = models[p].current();
     first = epoch.slots.size();
     push_requests(p, requests, line);
@@ -1145,6 +1298,7 @@ module cta_tb;
     partners[p].directed.push_back(partners[p].template_flit(3));
     wait_sent(p);
     wait_core(60);
+    take_limit[p] = -1;
     ready_hold[p] = 1'b0;
     for (int waited = 0; waited < 1000 && models[p].undelivered() > 0; waited++) wait_core(1);
     snoop = -1;
@@ -1173,6 +1327,10 @@ module cta_tb;
         begin
           if ((port + 12) % 16 != 0) hold_snoop(port, (port + 12) % 16, 0);
           hold_snoop(port, POOL_REQUEST, 1);
+          if (!partners[port].wide) begin
+            hold_snoop(port, 4, 2, tracker_entries - 1 - port % 4);
+            hold_snoop_alone(port, 4 * (port + 3) + 1);
+          end
           branches--;
         end
       join_none
@@ -1639,9 +1797,10 @@ module cta_tb;
     write_expect(port_register(2, CONTROL), 32'h2);
     read_expect(port_register(2, CONTROL), 32'h2);
     partners[2].wide = 1'b1;
-    partners[2].restart(1'b0);
+    partners[2].restart();
     write_expect(port_register(2, CONTROL), 32'h3);
-    init_deadline[2] = core_edge + ENABLE_TO_INIT;
+    models[2].resume();
+    init_deadline[2] = core_edge + ENABLE_TO_INIT + hunt_allowance(2);
     read_expect(port_register(2, CONTROL), 32'h3);
     wait_links(1200);
 
@@ -1678,9 +1837,10 @@ module cta_tb;
       quiet[6] = 1'b1;
       wait_core(100);
       quiet[6] = 1'b0;
-      partners[6].restart(1'b0);
+      partners[6].restart();
       write_expect(port_register(6, CONTROL), 32'h1);
-      init_deadline[6] = core_edge + ENABLE_TO_INIT;
+      models[6].resume();
+      init_deadline[6] = core_edge + ENABLE_TO_INIT + hunt_allowance(6);
       wait_link(6, 1200);
       partners[6].auto_traffic = 1'b1;
     end
@@ -1711,7 +1871,8 @@ module cta_tb;
     wait_core(8);
     use_formats('{0});
     release_block_reset();
-    wait_links(200);
+    wait_links(BLOCK_RESET_TO_INIT + HUNT_TO_INIT_68 + 8);
+    wait_trained(300);
     start_traffic();
     wait_core(300);
     foreach (partners[p]) partners[p].auto_traffic = 1'b0;
@@ -1785,6 +1946,216 @@ module cta_tb;
     finish_checks(1'b1);
   endtask
 
+  // BLOCK RESET THAT THE LINK PARTNER MISSES
+  // The link takes 300 core cycles each way and rst_n lasts longer than the round trip. The partner,
+  // still up in its old epoch, sends its first protocol flit after the port has advertised again but
+  // before that crd_init reaches it. The port must drop it and take the partner's flit 0 of the new
+  // epoch as its first.
+  localparam int LINK_LATENCY = 300;
+  localparam int MISSED_RESET_CYCLES = 660;
+
+  task automatic stale_flit_after_reset(int p);
+    cta_flit stale;
+    cta_flit first;
+    int old_epoch;
+    bit reported;
+    old_epoch = partners[p].epoch;
+    for (int waited = 0; waited < 2000 && !epoch_known[p]; waited++) wait_core(1);
+    if (!epoch_known[p]) return;
+
+    // Sent in the old epoch while the new crd_init is on its way to the partner
+    wait_core(LINK_LATENCY / 2);
+    if (!partners[p].unseen_reset) report_error(p, "link partner took the new crd_init before its stale flit was sent");
+    stale = partners[p].template_flit(1);
+    partners[p].directed.push_back(stale);
+    for (int waited = 0; waited < 2 * LINK_LATENCY && partners[p].unseen_reset; waited++) wait_core(1);
+    if (stale.end_time == 0.0 || stale.sequence_number != 0 || stale.epoch != old_epoch)
+      report_error(p, $sformatf("link partner did not send flit 0 of epoch %0d before it took the new crd_init", old_epoch));
+
+    // Its own flit 0 of the new epoch, after the null flits that follow crd_init
+    first = partners[p].template_flit(3);
+    partners[p].directed.push_back(first);
+    reported = 1'b0;
+    for (int waited = 0; waited < 4 * LINK_LATENCY && !first.accepted; waited++) begin
+      if (!reported && (crd_ack_seq[p] !== 8'd0 || words_taken[p] != 0)) begin
+        report_error(p, $sformatf("flit 0 of epoch %0d taken after rst_n: crd_ack_seq %0d and %0d words at the fabric before flit 0 of epoch %0d arrived",
+                     old_epoch, crd_ack_seq[p], words_taken[p], partners[p].epoch));
+        reported = 1'b1;
+      end
+      wait_core(1);
+    end
+    if (!first.accepted) begin
+      report_error(p, $sformatf("flit 0 of epoch %0d never accepted", partners[p].epoch));
+      return;
+    end
+    for (int waited = 0; waited < 4 * LINK_LATENCY && partners[p].acked == 0; waited++) wait_core(1);
+    if (models[p].current().slots.size() == 0 || models[p].current().slots[0].flit != first)
+      report_error(p, "the first slot accepted after rst_n is not from the link partner's flit 0 of its new epoch");
+  endtask
+
+  task automatic test_block_reset_epoch();
+    bit wide [PORTS];
+    foreach (partners[p]) begin
+      partners[p].latency = LINK_LATENCY;
+      partners[p].idle_nulls = 1'b1;
+    end
+    start_block(wide);
+    wait_trained(1000);
+    wait_core(100);
+    foreach (partners[p]) if (partners[p].next_new != 0) report_error(p, "link partner sent a protocol flit before rst_n");
+    assert_block_reset(1'b0, 1'b1);
+    wait_core(MISSED_RESET_CYCLES);
+    release_block_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      branches++;
+      fork
+        begin
+          stale_flit_after_reset(port);
+          branches--;
+        end
+      join_none
+    end
+    while (branches > 0) wait_core(1);
+    drain();
+    wait_core(LINK_LATENCY);
+    finish_checks(1'b1);
+  endtask
+
+  // RETRY REQUESTS CUT BY A PORT RESET
+  // rst_rxN_n is asserted at swept distances from the edge that loads a retry request, for the
+  // replay-wait timer and for a CRC failure. RETRIES must count exactly the requests that left on
+  // crd_retry, and each sweep must hold offsets with and without a request.
+  localparam int RESET_HOLD = 8;
+  localparam int STATUS_SETTLE = 16;
+
+  int sweep_outcomes [2][2];                // timer or CRC, request cut or sent
+
+  task automatic read_retry_count(int p, output int count);
+    logic [31:0] value;
+    logic [1:0] response;
+    axi_read(port_register(p, RETRIES), value, response);
+    if (response !== OKAY) fail($sformatf("RETRIES of port %0d read answered %b", p, response));
+    count = int'(value);
+  endtask
+
+  task automatic pulse_port_reset(int p);
+    assert_port_reset(p);
+    wait_core(RESET_HOLD);
+    release_port_reset(p);
+    wait_link(p, 1200);
+  endtask
+
+  // The place is formatted after the wait, because one of the simulators shares a text passed into a
+  // waiting task between concurrent calls.
+  task automatic compare_retries(int p, int count_before, int pulses_before, bit timer, int offset);
+    int count_after;
+    string place;
+    wait_core(STATUS_SETTLE);
+    read_retry_count(p, count_after);
+    if (timer) place = $sformatf("asserted %0d core cycles from the timer request", offset);
+    else place = $sformatf("asserted %0d core cycles after the last beat of a failing flit", offset);
+    $display("port %0d: rst_rx%0d_n %s, RETRIES up by %0d, %0d requests on crd_retry", p, p, place,
+             count_after - count_before, retry_pulses[p] - pulses_before);
+    sweep_outcomes[timer][retry_pulses[p] > pulses_before]++;
+    if (count_after - count_before != retry_pulses[p] - pulses_before)
+      report_error(p, $sformatf("rst_rx%0d_n %s: RETRIES up by %0d, but %0d requests left on crd_retry", p, place,
+                   count_after - count_before, retry_pulses[p] - pulses_before));
+  endtask
+
+  // The first timer request after crd_init shows on crd_retry 512 cycles later, at offset 0.
+  task automatic cut_timer_retry(int p, int offset);
+    longint due;
+    int count_before;
+    int pulses_before;
+    pulse_port_reset(p);
+    due = init_edge[p] + RETRY_REPEAT;
+    read_retry_count(p, count_before);
+    pulses_before = retry_pulses[p];
+    if (core_edge >= due + offset) begin
+      report_error(p, "RETRIES read still open when the timer request fell due");
+      return;
+    end
+    while (core_edge < due + offset) wait_core(1);
+    assert_port_reset(p);
+    wait_core(RESET_HOLD);
+    release_port_reset(p);
+    wait_link(p, 1200);
+    compare_retries(p, count_before, pulses_before, 1'b1, offset);
+  endtask
+
+  // Flit 0 takes the port out of replay wait, and flit 1 fails its CRC.
+  task automatic cut_crc_retry(int p, int offset);
+    cta_flit good;
+    cta_flit bad;
+    longint last_beat;
+    int count_before;
+    int pulses_before;
+    pulse_port_reset(p);
+    read_retry_count(p, count_before);
+    pulses_before = retry_pulses[p];
+    good = partners[p].template_flit(3);
+    bad = partners[p].template_flit(3);
+    bad.damage_count = 1;
+    partners[p].directed.push_back(good);
+    partners[p].directed.push_back(bad);
+    for (int waited = 0; waited < 1000 && bad.end_time == 0.0; waited++) wait_core(1);
+    if (bad.end_time == 0.0) begin
+      report_error(p, "failing flit never sent");
+      return;
+    end
+    last_beat = core_edge;
+    while (core_edge < last_beat + offset) wait_core(1);
+    assert_port_reset(p);
+    wait_core(RESET_HOLD);
+    release_port_reset(p);
+    wait_link(p, 1200);
+    compare_retries(p, count_before, pulses_before, 1'b0, offset);
+  endtask
+
+  // Each port takes a share of the offsets: -6 to 2 from the timer request, 1 to 9 after the failing flit.
+  task automatic sweep_port(int p);
+    for (int offset = p - 6; offset <= 2; offset += PORTS) cut_timer_retry(p, offset);
+    for (int offset = p + 1; offset <= 9; offset += PORTS) cut_crc_retry(p, offset);
+  endtask
+
+  task automatic test_retry_reset_sweep();
+    bit wide [PORTS];
+    foreach (sweep_outcomes[kind, outcome]) sweep_outcomes[kind][outcome] = 0;
+    foreach (partners[p]) partners[p].idle_nulls = 1'b1;
+    start_block(wide);
+    for (int p = 0; p < PORTS; p++) begin
+      automatic int port = p;
+      branches++;
+      fork
+        begin
+          wait_core(40 * port);
+          sweep_port(port);
+          branches--;
+        end
+      join_none
+    end
+    while (branches > 0) wait_core(1);
+    foreach (sweep_outcomes[kind]) if (sweep_outcomes[kind][0] == 0 || sweep_outcomes[kind][1] == 0)
+      fail($sformatf("the %s sweep cut %0d requests and let %0d leave, so it misses the edge that loads one",
+           kind ? "timer" : "CRC", sweep_outcomes[kind][0], sweep_outcomes[kind][1]));
+    drain();
+    finish_checks(1'b0);
+  endtask
+
+  // RUN
+  // A run may hold several tests, each from its own power-up, and the clocks are those of the first.
+  string current_test;
+  longint test_start_edge = 0;
+  int link_latency = 0;                     // +link_latency: core cycles on every link each way, which the fixed waits of most tests don't allow for
+
+  function automatic bit own_clocks(string name);
+    case (name)
+      "ppm_fast", "ppm_slow", "back_to_back", "port_reset", "hunt": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
   // Ports share a few clk_rx phases, because every distinct edge time costs a full evaluation.
   function automatic void set_rx_clocks(real ppm, real first_phase, real phase_step, int groups);
     for (int p = 0; p < PORTS; p++) begin
@@ -1793,65 +2164,129 @@ module cta_tb;
     end
   endfunction
 
-  initial begin
-    real period_ns;
-    int seed;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns * 1000.0;
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    void'($value$plusargs("max_errors=%d", error_print_limit));
-    trace = $test$plusargs("trace");
-    crc_self_check();
-    void'($value$plusargs("cycles=%d", run_cycles));
-    void'($value$plusargs("workload_cycles=%d", workload_cycles));
+  // New models and partners, and a bench at rest
+  task automatic clear_bench();
+    monitor_on = 1'b0;
+    block_in_reset = 1'b1;
+    test_mode = 1'b0;
+    rx_stopped = 1'b0;
+    exact_latency = 1'b0;
+    pt_history.delete();
+    axi_samples = 0;
+    writes_open = 0;
+    reads_open = 0;
+    axi_prev_awready = 1'b0;
+    axi_prev_arready = 1'b0;
+    axi_prev_bvalid = 1'b0;
+    axi_prev_bready = 1'b0;
+    axi_prev_rvalid = 1'b0;
+    axi_prev_rready = 1'b0;
+    axi_prev_awvalid = 1'b0;
+    axi_prev_arvalid = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       models[p] = new(p);
       partners[p] = new(p, models[p]);
+      partners[p].latency = link_latency;
       rst_rx_n[p] = 1'b0;
       phy_valid[p] = 1'b0;
       phy_data[p] = '0;
       fab_ready[p] = 1'b0;
+      fabric_prev_valid[p] = 1'b0;
+      fabric_prev_ready[p] = 1'b0;
+      ready_percent[p] = 0;
+      ready_hold[p] = 1'b0;
+      take_limit[p] = -1;
+      words_taken[p] = 0;
+      last_ack[p] = 0;
+      quiet[p] = 1'b0;
+      retry_pulses[p] = 0;
+      last_retry_edge[p] = 0;
+      last_retry_sequence[p] = 0;
+      episodes_matched[p] = 0;
+      init_deadline[p] = 0;
+      epoch_known[p] = 1'b0;
+      init_edge[p] = 0;
+      cutting[p] = 1'b0;
+      credit_wire[p].delete();
     end
+  endtask
+
+  initial begin
+    real period_ns;
+    int seed;
+    string tests [$];
+    int start;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns * 1000.0;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("max_errors=%d", error_print_limit));
+    void'($value$plusargs("link_latency=%d", link_latency));
+    trace = $test$plusargs("trace");
+    crc_self_check();
+    void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("workload_cycles=%d", workload_cycles));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    clear_bench();
     set_rx_clocks(100.0, 5.0, 0.0, 1);
-    case (test_name)
+    case (tests[0])
       "ppm_fast": set_rx_clocks(100.0, 5.0, 160.0, 4);
       "ppm_slow": set_rx_clocks(-100.0, 85.0, 160.0, 4);
       "back_to_back": set_rx_clocks(0.0, 47.0, 290.0, 2);
       "port_reset", "hunt": set_rx_clocks(100.0, 29.0, 350.0, 2);
       default: ;
     endcase
-    $display("test %s: clk_core %0.3f ps, clk_rx %0.3f ps", test_name, core_period, rx_period[0]);
+    foreach (tests[i]) if (i > 0 && own_clocks(tests[i])) fail($sformatf("test %s sets its own clocks, so it must come first in its run", tests[i]));
 
-    case (test_name)
-      "workload": test_workload();
-      "back_to_back": test_back_to_back();
-      "snoop_collide": test_snoop_collide();
-      "crc_retry": test_crc_retry();
-      "port_reset": test_port_reset();
-      "block_reset": test_block_reset();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "pass_through": test_pass_through();
-      "ppm_fast", "ppm_slow": test_ppm();
-      "hunt": test_hunt();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      current_test = tests[i];
+      if (i > 0) clear_bench();
+      test_start_edge = core_edge;
+      $display("test %s: clk_core %0.3f ps, clk_rx %0.3f ps", current_test, core_period, rx_period[0]);
+      case (current_test)
+        "workload": test_workload();
+        "back_to_back": test_back_to_back();
+        "snoop_collide": test_snoop_collide();
+        "crc_retry": test_crc_retry();
+        "port_reset": test_port_reset();
+        "block_reset": test_block_reset();
+        "backpressure": test_backpressure();
+        "registers": test_registers();
+        "pass_through": test_pass_through();
+        "ppm_fast", "ppm_slow": test_ppm();
+        "hunt": test_hunt();
+        "block_reset_epoch": test_block_reset_epoch();
+        "retry_reset_sweep": test_retry_reset_sweep();
+        default: fail($sformatf("unknown test %s", current_test));
+      endcase
 
-    foreach (partners[p])
-      $display("port %0d: %0d protocol and %0d null flits, %0d credit stalls, %0d replays, %0d slots and %0d aborts in %0d words, %0d snoops behind a response, credits back in %0d cycles at most",
-               p, partners[p].protocol_sent, partners[p].null_sent, partners[p].credit_stalls, partners[p].replays,
-               models[p].slots_delivered, models[p].abort_count, words_taken[p], models[p].snoops_behind_response, models[p].longest_return);
+      foreach (partners[p])
+        $display("port %0d: %0d protocol and %0d null flits, %0d credit stalls, %0d replays, %0d slots and %0d aborts in %0d words, %0d snoops behind a response, credits back in %0d cycles at most",
+                 p, partners[p].protocol_sent, partners[p].null_sent, partners[p].credit_stalls, partners[p].replays,
+                 models[p].slots_delivered, models[p].abort_count, words_taken[p], models[p].snoops_behind_response, models[p].longest_return);
+      $display("test %s: %0d core cycles", current_test, core_edge - test_start_edge);
+    end
     $display("%0d core cycles", core_edge);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish(0);
   end
 
+  // Every test has its own limit.
   initial begin
     wait (clocks_ready);
-    #(real'(watchdog_cycles) * core_period);
-    $display("BENCH FAIL: watchdog after %0d core cycles", watchdog_cycles);
-    $finish(0);
+    forever begin
+      #(100.0 * core_period);
+      if (core_edge - test_start_edge > watchdog_cycles) begin
+        $display("BENCH FAIL: watchdog after %0d core cycles of test %s", watchdog_cycles, current_test);
+        $finish(0);
+      end
+    end
   end
 
 endmodule

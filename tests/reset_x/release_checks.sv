@@ -4,6 +4,8 @@ package release_counts;
   int beats_written = 0;
   int port_releases = 0;
   int advertisements = 0;
+  int locks = 0;
+  int lock_advertisements = 0;
   int errors = 0;
 endpackage
 
@@ -45,29 +47,46 @@ module first_beat_check (
 
 endmodule
 
-// The initial credit advertisement leaves in the first core cycle after the port reset ends
+// The initial credit advertisement leaves in the first core cycle after the port reset ends, or,
+// until the port has advertised once after rst_n, in the first core cycle after its aligner locks.
+// It never leaves at another time.
 module first_advertisement_check (
   input logic clk_core,
+  input logic rst_n,
   input logic port_rst_n,
+  input logic locked,
   input logic crd_valid,
   input logic crd_init
 );
 
   bit previous_rst_n = 1'b0;
+  bit previous_locked = 1'b0;
+  bit epoch_known = 1'b0;
   bit expect_init = 1'b0;
 
+  // Values before each edge
   always @(posedge clk_core) begin
     if (expect_init) begin
       if (crd_valid === 1'b1 && crd_init === 1'b1) begin
-        release_counts::advertisements++;
+        if (epoch_known) release_counts::advertisements++;
+        else release_counts::lock_advertisements++;
       end else begin
         release_counts::errors++;
-        $error("%m: no initial advertisement in the first core cycle after the port reset ended");
+        $error("%m: no initial advertisement in the first core cycle after the %s",
+               epoch_known ? "port reset ended" : "aligner locked");
       end
+    end else if (crd_valid === 1'b1 && crd_init === 1'b1) begin
+      release_counts::errors++;
+      $error("%m: initial advertisement neither in the first core cycle after a port reset nor after the lock that follows rst_n");
     end
-    expect_init = port_rst_n === 1'b1 && !previous_rst_n;
-    if (expect_init) release_counts::port_releases++;
+    if (crd_valid === 1'b1 && crd_init === 1'b1) epoch_known = 1'b1;
+    if (rst_n !== 1'b1) epoch_known = 1'b0;
+    expect_init = port_rst_n === 1'b1 &&
+                  (epoch_known ? !previous_rst_n : locked === 1'b1 && !previous_locked);
+    if (expect_init && epoch_known) release_counts::port_releases++;
+    if (expect_init && !epoch_known) release_counts::locks++;
     previous_rst_n = port_rst_n === 1'b1;
+    previous_locked = locked === 1'b1;
   end
 
 endmodule
@@ -78,13 +97,13 @@ module release_summary;
 
   final begin
     automatic string verdict = "PASS";
-    if (release_counts::errors > 0 || release_counts::advertisements == 0 ||
+    if (release_counts::errors > 0 || release_counts::advertisements + release_counts::lock_advertisements == 0 ||
         ($test$plusargs("first_beat") && release_counts::beats_offered == 0)) begin
       verdict = "FAIL";
     end
-    $display("RELEASE CHECKS %s: %0d of %0d beats offered in the first clk_rx cycle after %0d write-side releases written, %0d advertisements in the first core cycle after %0d port reset releases",
+    $display("RELEASE CHECKS %s: %0d of %0d beats offered in the first clk_rx cycle after %0d write-side releases written, %0d advertisements in the first core cycle after %0d port reset releases with the epoch known, %0d after %0d first locks after rst_n",
              verdict, release_counts::beats_written, release_counts::beats_offered, release_counts::write_releases,
-             release_counts::advertisements, release_counts::port_releases);
+             release_counts::advertisements, release_counts::port_releases, release_counts::lock_advertisements, release_counts::locks);
     if (verdict != "PASS") $error("release checks failed");
   end
 
@@ -100,7 +119,9 @@ bind cta_rx_fifo first_beat_check u_first_beat_check (
 
 bind cta_port first_advertisement_check u_first_advertisement_check (
   .clk_core   (clk_core),
+  .rst_n      (rst_n),
   .port_rst_n (port_rst_n),
+  .locked     (u_flit_aligner.locked),
   .crd_valid  (crd_valid),
   .crd_init   (crd_init)
 );

@@ -418,11 +418,12 @@ module reset_x_tb;
         check_handshakes();
         if (in_reset && skip_reset != "rst_n") check_reset_values();
       end
+      // With the PHY idle no aligner locks, and after rst_n a port advertises only once it has locked.
       foreach (crd_init[port]) begin
         if (!in_reset && crd_valid[port] === 1'b1 && crd_init[port] === 1'b1) begin
           initial_advertisements++;
-          $display("%0.1f ps: port %0d initial credit advertisement, %0d core cycles after rst_n released",
-            $realtime, port, cycles_after_release);
+          report_error($sformatf("port %0d initial credit advertisement %0d core cycles after rst_n released, with the PHY idle",
+            port, cycles_after_release));
         end
       end
     end
@@ -452,10 +453,11 @@ module reset_x_tb;
     repeat (RUN_CYCLES) @(posedge clk_core);
     #(CORE_PERIOD * 0.9);
     if (errors == 0) begin
-      $display("RESET X PASS: valid and ready outputs known from %0d core cycles into the reset, every control output from %0d to %0d core cycles after its release, %0d initial advertisements",
-        SETTLE_CYCLES, RELEASE_CYCLES, RUN_CYCLES, initial_advertisements);
+      $display("RESET X PASS: valid and ready outputs known from %0d core cycles into the reset, every control output from %0d to %0d core cycles after its release, no initial advertisement with the PHY idle",
+        SETTLE_CYCLES, RELEASE_CYCLES, RUN_CYCLES);
     end else begin
-      $display("RESET X FAIL: %0d errors, %0d outputs unknown", errors, reported.num());
+      $display("RESET X FAIL: %0d errors, %0d outputs unknown, %0d initial advertisements with the PHY idle",
+        errors, reported.num(), initial_advertisements);
     end
     $finish;
   end

@@ -12,6 +12,8 @@ module cta_credit_counter #(
   input  logic [63:0] fabric_word_desc,
   input  logic        retry_request,
   input  logic [7:0]  expected_seq,
+  input  logic        lock_event,
+  input  logic [1:0]  lock_epoch,
   output logic        crd_valid,
   output logic        crd_init,
   output logic [7:0]  crd_req,
@@ -104,24 +106,30 @@ module cta_credit_counter #(
   end
 
   // UPDATES
+  // After rst_n the block holds no epoch of its own, so the first advertisement waits for the
+  // aligner to lock and steps from the partner's epoch read there. Starting from a fixed value
+  // could repeat the epoch the partner holds and let its stale flits through.
   logic       port_active;
+  logic       epoch_known;
   logic       advertise;
   logic [7:0] update [4];
 
-  // The advertisement carries this cycle's returns inside its counts, so they are not sent again
   logic port_released;
+  logic lock_seen;
 
   always_ff @(posedge clk) begin
     port_released <= port_rst_n;
+    lock_seen <= lock_event;
   end
 
-  assign advertise = port_released && !port_active;
+  // The advertisement carries this cycle's returns inside its counts, so they are not sent again
+  assign advertise = port_released && port_rst_n && !port_active && (epoch_known || lock_seen);
 
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
       if (advertise) begin
         update[channel] = available_next[channel];
-      end else if (port_rst_n) begin
+      end else if (port_rst_n && port_active) begin
         update[channel] = 8'(returned[channel]);
       end else begin
         update[channel] = 8'd0;
@@ -132,6 +140,7 @@ module cta_credit_counter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_active <= 1'b0;
+      epoch_known <= 1'b0;
       crd_valid <= 1'b0;
       crd_init <= 1'b0;
       crd_req <= '0;
@@ -143,8 +152,9 @@ module cta_credit_counter #(
       crd_ack_seq <= '0;
       crd_epoch <= '0;
     end else begin
-      port_active <= port_released;
-      crd_valid <= advertise || (port_rst_n && returned_any);
+      port_active <= port_rst_n && (port_active || advertise);
+      epoch_known <= epoch_known || advertise;
+      crd_valid <= advertise || (port_rst_n && port_active && returned_any);
       crd_init <= advertise;
       crd_req <= update[0];
       crd_rsp <= update[1];
@@ -156,7 +166,7 @@ module cta_credit_counter #(
       end
       crd_ack_seq <= expected_seq;
       if (advertise) begin
-        crd_epoch <= crd_epoch + 2'd1;
+        crd_epoch <= (epoch_known ? crd_epoch : lock_epoch) + 2'd1;
       end
     end
   end
@@ -169,7 +179,7 @@ module cta_credit_counter #(
   end
 
   return_in_time : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    returned_any && port_rst_n |=> crd_valid)
+    returned_any && port_rst_n && (port_active || advertise) |=> crd_valid)
     else $error("credit counter: return of a taken word not sent");
 
 endmodule
