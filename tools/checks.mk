@@ -128,7 +128,8 @@ divider-phase-netlist-cases:
 	[ $$failed -eq 0 ]
 
 # FOUR-STATE RESET
-# The top from unknown state, reset as the interface specifies, with idle inputs
+# The top from unknown state, reset as the interface specifies, with idle inputs. No aligner locks on the
+# idle PHY, so no port advertises; a credit counter that does not wait for the lock after rst_n fails.
 RESET_X_BUILD = $(CHECKS_BUILD)/reset_x
 RESET_X_FILES = tests/reset_x/reset_x_tb.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 RESET_X_CASES = 'arvalid_unknown|s_axi_arready is unknown' 'no_block_reset|valid is unknown before rst_n is released'
@@ -148,7 +149,13 @@ reset-x-cases:
 	  $(POPPY_RUN) $(RESET_X_FILES) --top reset_x_tb -f tests/cases/reset_x/$$case.f > $$log 2>&1; code=$$?; \
 	  echo "tests/cases/reset_x/$$case.f"; \
 	  $(call expect_failure,$$log,$$message); \
-	done; [ $$failed -eq 0 ]
+	done; \
+	log=$(RESET_X_BUILD)/early_advertisement.log; \
+	files=$$(printf '%s\n' $(RESET_X_FILES) | grep -v '^rtl/cta_credit_counter.sv$$'); \
+	$(POPPY_RUN) $$files tests/cases/reset_x/early_advertisement.sv --top reset_x_tb > $$log 2>&1; code=$$?; \
+	echo "tests/cases/reset_x/early_advertisement.sv in place of rtl/cta_credit_counter.sv"; \
+	$(call expect_failure,$$log,port 0 initial credit advertisement 19 core cycles after rst_n released); \
+	[ $$failed -eq 0 ]
 
 # The same bench on netlists, every threshold voltage on the kit's regular cell models
 reset-x-netlist:
@@ -163,12 +170,13 @@ reset-x-netlist:
 # FIRST CYCLE AFTER A RESET
 # The bench's reset runs on the RTL, with checks bound inside each partition: a beat offered in the
 # first clk_rx cycle after the write-side release is written, and the initial advertisement leaves in
-# the first core cycle after the port reset ends. The link partners stream through rst_rxN_n in
-# port_reset and through rst_n in hunt, so those runs must offer such a beat (+first_beat).
+# the first core cycle after the port reset ends, or after the aligner's lock until the port has
+# advertised once since rst_n. The link partners send null flits while they wait for crd_init, so
+# every run must offer such a beat (+first_beat).
 RELEASE_BUILD = $(CHECKS_BUILD)/reset_release
 RELEASE_FILES = model/cta_ref_pkg.sv tb/cta_partner_pkg.sv $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv)) \
   tb/cta_tb.sv tests/reset_x/release_checks.sv
-RELEASE_RUNS = 'port_reset|+first_beat' 'hunt|+first_beat' 'block_reset|'
+RELEASE_RUNS = 'port_reset|+first_beat' 'hunt|+first_beat' 'block_reset|+first_beat'
 RELEASE_CASES = 'late_write_side|cta_rx_fifo|was not written' \
   'late_advertisement|cta_credit_counter|no initial advertisement in the first core cycle'
 
@@ -183,8 +191,9 @@ reset-release:
 	done; [ $$failed -eq 0 ]
 
 # A receive FIFO that opens one clk_rx cycle late, and a credit counter that advertises one core cycle
-# late, each in the port_reset run. The block_reset run offers no beat in a first cycle, so it fails
-# when one is asked for.
+# late, each in the port_reset run. The workload run over links of 64 cycles offers no beat in a first
+# cycle, since its only write-side releases come before the first beat arrives, so it fails when one
+# is asked for.
 reset-release-cases:
 	@rm -rf $(RELEASE_BUILD)/cases && mkdir -p $(RELEASE_BUILD)/cases
 	@failed=0; for triple in $(RELEASE_CASES); do \
@@ -195,9 +204,9 @@ reset-release-cases:
 	  echo "tests/cases/reset_release/$$case.sv in place of rtl/$$module.sv"; \
 	  $(call expect_failure,$$log,$$message); \
 	done; \
-	log=$(RELEASE_BUILD)/cases/quiet_partner.log; \
-	$(POPPY_RUN) $(RELEASE_FILES) --top cta_tb +test=block_reset +first_beat > $$log 2>&1; code=$$?; \
-	echo "+test=block_reset +first_beat, whose link partners are down over every release"; \
+	log=$(RELEASE_BUILD)/cases/late_first_beat.log; \
+	$(POPPY_RUN) $(RELEASE_FILES) --top cta_tb +test=workload +link_latency=64 +first_beat > $$log 2>&1; code=$$?; \
+	echo "+test=workload +link_latency=64 +first_beat, whose first beats arrive after every write-side release"; \
 	$(call expect_failure,$$log,RELEASE CHECKS FAIL: 0 of 0 beats); \
 	[ $$failed -eq 0 ]
 

@@ -4,8 +4,9 @@ SIM_BUILD ?= build/sim
 
 SIM_TOP := cta_tb
 SIM_PERIOD_NS := 0.64
-SIM_RUNS := workload back_to_back snoop_collide crc_retry port_reset block_reset \
-  backpressure registers pass_through ppm_fast ppm_slow hunt
+# Sign-off takes twelve runs at most, so a run may hold several tests, each from its own power-up.
+SIM_RUNS := workload back_to_back snoop_collide crc_retry,retry_reset_sweep port_reset \
+  block_reset,block_reset_epoch backpressure registers pass_through ppm_fast ppm_slow hunt
 SIM_FILES := model/cta_ref_pkg.sv tb/cta_partner_pkg.sv $(sort $(wildcard rtl/*.sv)) \
   $(sort $(wildcard tb/models/*.sv)) tb/cta_tb.sv
 
@@ -17,7 +18,7 @@ sim: sim-verilator sim-poppy
 define sim_verdict
 verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1); \
 if [ $$code -ne 0 ] && [ "$$verdict" = "BENCH PASS" ]; then verdict="BENCH PASS, exit $$code"; fi; \
-printf '%-14s %7.2f s  %s\n' $$run $$(awk "BEGIN {print $$end - $$start}") "$${verdict:-no verdict}"; \
+printf '%-30s %7.2f s  %s\n' $$run $$(awk "BEGIN {print $$end - $$start}") "$${verdict:-no verdict}"; \
 [ "$$verdict" = "BENCH PASS" ] || failed=$$((failed + 1))
 endef
 
