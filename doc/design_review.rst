@@ -208,7 +208,8 @@ t01 to t06 and p01 to p08 are quoted from their records in ``runs/``.
      - port_reset at varied phases, the netlist listing of asynchronously
        cleared flops (the two plain flops after each core-side synchronizer
        have no clear), and the initial advertisement in the first core cycle
-       after each port reset release (``make reset-release``). Now: all pass
+       after each port reset release, or after the lock that follows
+       ``rst_n`` (``make reset-release``). Now: all pass
    * - C2
      - A reset that loses the first beats of a flit leaves the aligner on a
        wrong boundary, and the plan had no way to find the flit boundary

@@ -1252,15 +1252,19 @@ partitions where they stand, does not reach inside the design, and has at most
      - snoops and responses on one line, with a free placed from two cycles
        before to two cycles after the compare, and the request pool
        refilling afterwards
-   * - crc_retry
-     - CRC failures, replay, a second error during a replay, duplicates
+   * - crc_retry, retry_reset_sweep
+     - CRC failures, replay, a second error during a replay, duplicates;
+       then ``rst_rxN_n`` swept around a timer retry and an error retry,
+       with RETRIES held to the cycles of ``crd_retry``
    * - port_reset
      - each ``rst_rxN_n`` alone in mid-traffic at varied phases, abort
        slots, hunt after the reset, credits advertised plus returned equal
        to the pool
-   * - block_reset
+   * - block_reset, block_reset_epoch
      - ``rst_n`` in mid-traffic at each divider phase, valid and ready
-       outputs 0 through the reset, an AXI access in the first cycle after
+       outputs 0 through the reset, an AXI access in the first cycle after;
+       then ``rst_n`` longer than a 600-cycle round trip with the partner
+       on its first epoch, and its stale flit 0 not taken
    * - backpressure
      - ``fab_pN_ready`` held low, queue fill, credits withheld, flush of a
        lone response

@@ -5,17 +5,39 @@ One self-checking testbench, ``cta_tb``, drives all eight ports of
 ``cta_top`` through their link partners and checks every fabric word, credit
 update, retry request and register read against the reference model of each
 port. Its twelve runs are listed in the Bravoite-CTA plan, section
-"Verification plan". The partition has no bench of its own. It is measured
+"Verification plan". A run may hold several tests, each from its own
+power-up, because the sign-off command takes twelve runs at most:
+``crc_retry`` is followed by ``retry_reset_sweep`` and ``block_reset`` by
+``block_reset_epoch``. The link partners send null flits whenever they have
+nothing else, also while they wait for ``crd_init``. The partition has no bench of its own. It is measured
 where it stands, as ``dut.u_port0`` of the top's bench.
 
-Every run passes in Verilator and in the four-state simulator (``make sim``,
-run again on the RTL of ae2c7fb). The workload run's slowest port delivers
-199.952 Gb/s (``FIGURE sustained_gbps``), against the 199.9 that the plan
-asks for. The mutation check passed at both levels in the sign-off runs t04
-and p07, which came before the read capture change of 6bcecca and must be
-repeated. At the top the runs caught 30 of 30 mutants over all modules and
-20 of 20 in control logic, and at the partition 26 of 30 and 19 of 20,
-against bars of 26 and 14.
+Every run passes in Verilator and in the four-state simulator (``make sim``
+on the RTL of 26c512a). The workload run's slowest port delivers 199.937
+Gb/s (``FIGURE sustained_gbps``), against the 199.9 that the plan asks for.
+Two tests fail on the RTL of 4070f52, before the repairs of 1204d2b and
+26c512a, and pass now:
+
+- ``block_reset_epoch`` holds ``rst_n`` for 660 core cycles, longer than
+  the round trip of 600, while the partner is on its first epoch, and the
+  partner sends its first protocol flit (sequence 0, epoch 1) before it
+  takes the new ``crd_init``. The old RTL advertised epoch 1 again and took
+  that flit.
+- ``retry_reset_sweep`` asserts ``rst_rxN_n`` from 6 cycles before to 2
+  after a timer retry, and 1 to 9 cycles after the last beat of a flit that
+  fails its CRC, and compares the rise of RETRIES with the cycles of
+  ``crd_retry``. The old RTL counted one more at -3 and at +6.
+
+The mutation check caught 29 of 30 mutants over all modules and 19 of 20 in
+control logic at the partition, and 30 of 30 and 20 of 20 at the top, against
+bars of 26 and 14 (``signoff run ... --only
+lock,design,bench,coverage,mutants`` on the bench of 465d66c). Two partition
+mutants survive, and both need an input that the interface forbids:
+
+- 10, the first stage of the write pointer's synchronizer never reset,
+  shows only with an ``rst_rx_n`` pulse shorter than a core cycle.
+- 92, hold queue slot 9 open while the queue is full, needs a request while
+  16 are held, which the request pool of 16 does not allow.
 
 Coverage
 --------
@@ -26,7 +48,7 @@ of its branches at each level. A branch is each arm of an ``if`` or ``?:`` and
 each case item. The instances of one module count as one, so the top's figure
 covers the eight partitions as one module.
 
-.. list-table:: Coverage with the bench of a1f29e7
+.. list-table:: Coverage with the bench of 465d66c
    :header-rows: 1
 
    * - Level
@@ -34,12 +56,12 @@ covers the eight partitions as one module.
      - Branches
      - Produced by
    * - ``cta_port``
-     - 100% (695 of 695)
-     - 100% (284 of 284)
+     - 100% (705 of 705)
+     - 100% (288 of 288)
      - ``signoff run signoff/cta_port.toml --only coverage``
    * - ``cta_top``
-     - 100% (984 of 984)
-     - 100% (408 of 408)
+     - 100% (996 of 996)
+     - 100% (412 of 412)
      - ``signoff run signoff/cta_top.toml --only coverage``
 
 At each level the command leaves 18 points out of the count. We checked the
@@ -90,18 +112,22 @@ inputs that must fail with a given message.
    * - ``reset-x``, ``reset-x-netlist``
      - The top from unknown state through the interface's reset, with idle
        inputs. Valid and ready outputs are known early in the reset, and
-       every control output after its release.
-     - an AXI valid driven unknown, and a run without ``rst_n``
+       every control output after its release. With the PHY idle the
+       aligner never locks, so no ``crd_init`` may leave.
+     - an AXI valid driven unknown, a run without ``rst_n``, and a credit
+       counter that advertises 19 cycles after ``rst_n`` without waiting
+       for the lock
    * - ``reset-release``
      - The bench's ``port_reset``, ``hunt`` and ``block_reset`` runs on the
        RTL, with checks bound into each partition. A beat offered in the
        first ``clk_rx`` cycle after the write-side reset synchronizer
        releases is written into the FIFO, and ``crd_init`` leaves in the
-       first core cycle after the port reset ends. The link partners stream
-       through ``rst_rxN_n`` in ``port_reset`` and through ``rst_n`` in
-       ``hunt``, so these two runs must offer such a beat.
+       first core cycle after a port reset ends when the port's epoch is
+       known, otherwise in the first cycle after the aligner locks, and at no
+       other time. Each run must offer such a beat.
      - a FIFO whose write side opens one cycle late, a credit counter that
-       advertises one cycle late, and ``block_reset`` asked for a beat
+       advertises one cycle late, and ``workload`` with a 64-cycle link
+       latency, which offers no first beat
    * - ``async-flops``
      - Every flop of the final netlists of both levels with an asynchronous
        clear or set is listed by unit and held to
@@ -118,14 +144,13 @@ inputs that must fail with a given message.
      - a scan input moved two flops back, and the ``scan_out`` gate on
        ``test_mode``
 
-We ran ``make checks`` on the RTL of ae2c7fb and on the final netlists of
-the layout of 7f107ce, which came before the RTL changes of 6bcecca and
-ae2c7fb. Every check passes and every bad input fails as expected. In
-``reset-release`` the link partners offered 16 beats in the first cycle
-after a write-side release in ``port_reset`` and 8 in ``hunt``, and all were
-written. Every initial advertisement (27, 24 and 48 in the three runs) left
-in the first core cycle after its release. ``async-flops`` lists 30 such
-flops at the top and 31 in the partition.
+We ran ``reset-x``, ``reset-release`` and their bad inputs on the RTL of
+26c512a; each check passes and each bad input fails as expected. In
+``reset-release`` the initial advertisements (16 and 8 in ``port_reset``, 16
+in ``hunt``, 48 in ``block_reset``) all left on time. The netlist forms run
+in CI on the netlists of the layout (``make own-checks``). ``async-flops``
+listed 30 cleared flops at the top and 31 in the partition on the netlists
+of 7f107ce.
 
 What the figures do not show
 ----------------------------
@@ -134,6 +159,9 @@ What the figures do not show
   the counter rule for an event in the cycle of a write, nor that an abort
   slot leaves within 8 core cycles (only its place among the slots is
   checked).
+- ``+link_latency`` delays the credit outputs on their way to the partner,
+  but only some tests allow for it: ``registers``, ``snoop_collide`` and
+  ``hunt`` fail with it, because their fixed waits assume no latency.
 - The shift mode is not simulated by the bench. ``scan_en`` stays at 0 in
   every run, so the test-enable inputs of the clock gates are never 1.
 - The divider phase on the netlist runs without delays. It shows the phase
