@@ -359,17 +359,16 @@ M7 is outside these 3%.
      - 2.0% (12.6 mV)
      - the M7 pins to the top's cells, the SRAM pins and each partition's M5
        supply pins
-     - 1.37% VDD and 1.47% VSS, worst 9.26 mV (t11)
+     - 1.37% VDD and 1.47% VSS, worst 9.26 mV (t12)
    * - ``cta_port``
      - 1.0% (6.3 mV)
      - the partition's M5 supply pins to its cells
      - 0.45% VDD, 0.33% VSS (p08, p09)
 
-The top's sign-off run t11 puts the whole block at 423.2 mW at SS on the
-``workload`` run, about 673 mA at 0.63 V: each partition counted at the
-19.71 mW of its own run (p09), the SRAMs at the powers that their views and
-``signoff/cta_top.limits.toml`` state (364.7 mW of macros in all, the
-partitions included), and the top's own cells. The SRAM figures are
+The top's sign-off run t12 puts the whole block at 410.6 mW at SS on the
+``workload`` run, about 652 mA at 0.63 V: each partition counted at the
+18.41 mW of its own run (p13), the SRAMs at the powers that their views and
+``signoff/cta_top.limits.toml`` state, and the top's own cells. The SRAM figures are
 estimates for the kit's abstract model.
 
 Credit interface

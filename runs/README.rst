@@ -220,6 +220,29 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 7,950.8
      - `p12 <p12_partition_new_machine.rst>`_
+   * - p13
+     - ``cta_port``
+     - 26c512a
+     - detailed route with the phase budget of 256 ps: routed check met,
+       but the top missed ``phase_qtr`` by 43 ps and did not route
+     - +3.0
+     - 0
+     - +8.9 (FF)
+     - none
+     - 0
+     - n/a
+     - `p13 <p13_partition_epoch.rst>`_
+   * - p13
+     - ``cta_port``
+     - 4765c5d
+     - phase budget 400 / 30 ps; whole sign-off run, recorded: PASS
+     - +5.2
+     - 0
+     - +6.7
+     - none
+     - 0 (36 of 112 windows)
+     - 7,901.1
+     - `p13 <p13_partition_epoch.rst>`_
    * - t07
      - ``cta_top``
      - f90dd62
@@ -326,3 +349,37 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0 (502 of 2,508 windows)
      - 22,128.3
      - `t11 <t11_top_phase_branches.rst>`_
+   * - t12
+     - ``cta_top``
+     - 26c512a
+     - global and detailed route on p13's first partition: 9,961 router
+       violations, repair at -628 ps
+     - -628.5 (GRT)
+     - -21,607
+     - -212.0 (GRT)
+     - 10,752 tracks
+     - 9,961
+     - n/a
+     - `t12 <t12_top_epoch.rst>`_
+   * - t12
+     - ``cta_top``
+     - 2177bdc
+     - phase chains trimmed and SLVT launch registers (ECO); routed check
+     - +3.0
+     - 0
+     - +7.0 (FF)
+     - none
+     - 0
+     - n/a
+     - `t12 <t12_top_epoch.rst>`_
+   * - t12
+     - ``cta_top``
+     - 2177bdc
+     - whole sign-off run, recorded: 28 pass, clocks open (tool row)
+     - +7.3
+     - 0
+     - +6.7
+     - none
+     - 0 (502 of 2,508 windows)
+     - 21,940.0
+     - `t12 <t12_top_epoch.rst>`_
