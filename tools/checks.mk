@@ -150,10 +150,12 @@ reset-x-cases:
 	  echo "tests/cases/reset_x/$$case.f"; \
 	  $(call expect_failure,$$log,$$message); \
 	done; \
-	log=$(RESET_X_BUILD)/early_advertisement.log; \
+	log=$(RESET_X_BUILD)/early_advertisement.log; variant=$(RESET_X_BUILD)/early_advertisement.sv; \
+	sed -f tests/cases/reset_x/early_advertisement.sed rtl/cta_credit_counter.sv > $$variant; \
+	if cmp -s $$variant rtl/cta_credit_counter.sv; then echo "early_advertisement.sed changed nothing"; exit 1; fi; \
 	files=$$(printf '%s\n' $(RESET_X_FILES) | grep -v '^rtl/cta_credit_counter.sv$$'); \
-	$(POPPY_RUN) $$files tests/cases/reset_x/early_advertisement.sv --top reset_x_tb > $$log 2>&1; code=$$?; \
-	echo "tests/cases/reset_x/early_advertisement.sv in place of rtl/cta_credit_counter.sv"; \
+	$(POPPY_RUN) $$files $$variant --top reset_x_tb > $$log 2>&1; code=$$?; \
+	echo "rtl/cta_credit_counter.sv edited by tests/cases/reset_x/early_advertisement.sed"; \
 	$(call expect_failure,$$log,port 0 initial credit advertisement 19 core cycles after rst_n released); \
 	[ $$failed -eq 0 ]
 
@@ -200,8 +202,14 @@ reset-release-cases:
 	  case=$${triple%%|*}; rest=$${triple#*|}; module=$${rest%%|*}; message=$${rest#*|}; \
 	  log=$(RELEASE_BUILD)/cases/$$case.log; \
 	  files=$$(printf '%s\n' $(RELEASE_FILES) | grep -v "^rtl/$$module.sv$$"); \
-	  $(POPPY_RUN) $$files tests/cases/reset_release/$$case.sv --top cta_tb +test=port_reset +first_beat > $$log 2>&1; code=$$?; \
-	  echo "tests/cases/reset_release/$$case.sv in place of rtl/$$module.sv"; \
+	  variant=tests/cases/reset_release/$$case.sv; \
+	  if [ -f tests/cases/reset_release/$$case.sed ]; then \
+	    variant=$(RELEASE_BUILD)/cases/$$case.sv; \
+	    sed -f tests/cases/reset_release/$$case.sed rtl/$$module.sv > $$variant; \
+	    if cmp -s $$variant rtl/$$module.sv; then echo "$$case.sed changed nothing"; exit 1; fi; \
+	  fi; \
+	  $(POPPY_RUN) $$files $$variant --top cta_tb +test=port_reset +first_beat > $$log 2>&1; code=$$?; \
+	  echo "$$variant in place of rtl/$$module.sv"; \
 	  $(call expect_failure,$$log,$$message); \
 	done; \
 	log=$(RELEASE_BUILD)/cases/late_first_beat.log; \
