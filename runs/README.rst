@@ -234,6 +234,30 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - `p13 <p13_partition_epoch.rst>`_
    * - p13
      - ``cta_port``
+     - 26c512a
+     - detailed route, phase budget 420 / 0 ps (not committed): routed
+       check failed
+     - -5.5
+     - n/a
+     - +10.2 (FF)
+     - none
+     - 0
+     - n/a
+     - `p13 <p13_partition_epoch.rst>`_
+   * - p13
+     - ``cta_port``
+     - 26c512a
+     - detailed route, phase budget 410 / 0 ps (not committed): routed
+       check failed on setup and hold of one enable
+     - -6.9
+     - n/a
+     - -9.8 (FF)
+     - none
+     - 0
+     - n/a
+     - `p13 <p13_partition_epoch.rst>`_
+   * - p13
+     - ``cta_port``
      - 4765c5d
      - phase budget 400 / 30 ps; whole sign-off run, recorded: PASS
      - +5.2
