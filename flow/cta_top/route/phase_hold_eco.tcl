@@ -17,39 +17,10 @@ source [file join [file dirname [info script]] netlist_procs.tcl]
 set phase_cell $::env(PHASE_HOLD_CELL)
 set block [ord::get_db_block]
 
-# The chain ahead of phase_qtr/D, from the register back to the first cell that is no buffer or delay
-# cell: the hold repair's cells, and the buffers that repair or resizing put among them.
-set phase_reg [$block findInst {u_clock_gen.phase_qtr$_DFF_P_}]
-if {$phase_reg eq "NULL"} {
-  utl::error FLW 981 "The phase_qtr register is not in the design."
-}
-set chain {}
-set net [[$phase_reg findITerm D] getNet]
-while {1} {
-  set driver [driver_iterm $net]
-  if {$driver eq "NULL"} {
-    utl::error FLW 982 "No driver on [$net getName] ahead of phase_qtr."
-  }
-  set inst [$driver getInst]
-  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-    break
-  }
-  lappend chain $inst
-  set net [[lindex [input_iterms $inst] 0] getNet]
-}
-set gate $inst
-
-# The gate's input from the quarter divider.
-set quarter_pin NULL
-foreach iterm [input_iterms $gate] {
-  set source [driver_iterm [$iterm getNet]]
-  if {$source ne "NULL" && [string match {u_clock_gen.quarter_divider*} [[$source getInst] getName]]} {
-    set quarter_pin $iterm
-  }
-}
-if {$quarter_pin eq "NULL"} {
-  utl::error FLW 983 "[$gate getName] ahead of phase_qtr has no input from the quarter divider."
-}
+# The chain ahead of phase_qtr/D: the hold repair's cells, and the buffers that repair or resizing put
+# among them.
+lassign [chain_ahead $block {u_clock_gen.phase_qtr$_DFF_P_}] chain gate
+set quarter_pin [quarter_input $gate]
 
 # The delay cell that moves: the one nearest the gate.
 set moved NULL
@@ -69,23 +40,7 @@ if {$moved eq "NULL"} {
   if {[$block findInst $moved_name] ne "NULL"} {
     utl::error FLW 985 "$moved_name was not removed."
   }
-  # The clock generator's nets are dont_touch; the quarter divider's output is released for the insertion
-  # alone, and the nets at both ends of the inserted cells are held again.
-  set quarter_net [$quarter_pin getNet]
-  set held [$quarter_net isDoNotTouch]
-  $quarter_net setDoNotTouch 0
-  unset_dont_use [get_lib_cells */$phase_cell]
-  insert_buffer -load_pins [get_pins "[$gate getName]/[[$quarter_pin getMTerm] getName]"] -buffer_cell $phase_cell \
-    -buffer_name phase_hold_0 -net_name phase_hold_net_0
-  set_dont_use [get_lib_cells */$phase_cell]
-  unset_dont_use [get_lib_cells */$::env(PHASE_EXTRA_CELL)]
-  insert_buffer -load_pins [get_pins "[$gate getName]/[[$quarter_pin getMTerm] getName]"] \
-    -buffer_cell $::env(PHASE_EXTRA_CELL) -buffer_name phase_hold_1 -net_name phase_hold_net_1
-  set_dont_use [get_lib_cells */$::env(PHASE_EXTRA_CELL)]
-  if {$held} {
-    $quarter_net setDoNotTouch 1
-    [$quarter_pin getNet] setDoNotTouch 1
-  }
+  insert_delay_cells $quarter_pin [list $phase_cell $::env(PHASE_EXTRA_CELL)] phase_hold
   detailed_placement
   check_placement -verbose
   set changed [eco_changed_nets $before]

@@ -11,34 +11,15 @@ source [file join [file dirname [info script]] .. .. scripts route eco_procs.tcl
 source [file join [file dirname [info script]] netlist_procs.tcl]
 set block [ord::get_db_block]
 
-# The hold cells between a phase register's D and the first cell that is no buffer or delay cell,
-# nearest that gate first, and the gate.
-proc phase_chain {block register} {
-  set reg [$block findInst $register]
-  if {$reg eq "NULL"} {
-    utl::error FLW 971 "$register is not in the design."
-  }
+# COUNT hold cells out of the chain ahead of REGISTER, those nearest the gate first; returns the gate.
+proc trim_chain {block register count} {
+  lassign [chain_ahead $block $register] chain gate
   set holds {}
-  set net [[$reg findITerm D] getNet]
-  while {1} {
-    set driver [driver_iterm $net]
-    if {$driver eq "NULL"} {
-      utl::error FLW 972 "No driver on [$net getName] ahead of $register."
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      break
-    }
+  foreach inst $chain {
     if {[string match hold* [$inst getName]]} {
       set holds [linsert $holds 0 $inst]
     }
-    set net [[lindex [input_iterms $inst] 0] getNet]
   }
-  return [list $holds $inst]
-}
-
-proc trim_chain {block register count} {
-  lassign [phase_chain $block $register] holds gate
   if {[llength $holds] < $count + 4} {
     utl::error FLW 973 "Only [llength $holds] hold cells ahead of $register; $count would not leave four."
   }
@@ -61,39 +42,12 @@ trim_chain $block {u_clock_gen.phase_half$_DFF_P_} $::env(PHASE_HALF_TRIM)
 
 # PHASE_QTR
 set gate [trim_chain $block {u_clock_gen.phase_qtr$_DFF_P_} $::env(PHASE_SHARED_TRIM)]
-set quarter_pin NULL
-foreach iterm [input_iterms $gate] {
-  set source [driver_iterm [$iterm getNet]]
-  if {$source ne "NULL" && [string match {u_clock_gen.quarter_divider*} [[$source getInst] getName]]} {
-    set quarter_pin $iterm
-  }
-}
-if {$quarter_pin eq "NULL"} {
-  utl::error FLW 976 "[$gate getName] ahead of phase_qtr has no input from the quarter divider."
-}
-
-# The clock generator's nets are dont_touch; the quarter divider's net is released for the insertion
-# alone.
-set quarter_net [$quarter_pin getNet]
-set held [$quarter_net isDoNotTouch]
-$quarter_net setDoNotTouch 0
-set index 0
-foreach cell $::env(PHASE_QUARTER_CELLS) {
-  unset_dont_use [get_lib_cells */$cell]
-  insert_buffer -load_pins [get_pins "[$gate getName]/[[$quarter_pin getMTerm] getName]"] -buffer_cell $cell \
-    -buffer_name phase_trim_$index -net_name phase_trim_net_$index
-  set_dont_use [get_lib_cells */$cell]
-  incr index
-}
-if {$held} {
-  $quarter_net setDoNotTouch 1
-  [$quarter_pin getNet] setDoNotTouch 1
-}
+insert_delay_cells [quarter_input $gate] $::env(PHASE_QUARTER_CELLS) phase_trim
 
 detailed_placement
 check_placement -verbose
 set changed [eco_changed_nets $before]
-utl::info FLW 977 "$::env(PHASE_QUARTER_CELLS) on [$gate getName]/[[$quarter_pin getMTerm] getName]; [dict size $changed] nets are routed again"
+utl::info FLW 977 "$::env(PHASE_QUARTER_CELLS) ahead of [$gate getName]; [dict size $changed] nets are routed again"
 eco_route_again $changed
 foreach register {phase_half phase_qtr} {
   report_checks -to [get_pins "u_clock_gen.${register}\$_DFF_P_/D"] -format end
