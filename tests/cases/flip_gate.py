@@ -12,6 +12,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--port", required=True, help="output port whose fan-in holds the cell")
+    parser.add_argument("--registers", type=int, default=1,
+                        help="registers that the search may cross from the port (default 1: the port's own)")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -29,12 +31,15 @@ def main():
                 driver[net] = name
 
     # NEAREST AND2 BEHIND THE PORT
-    # Registers are crossed at their data pin only, so the cell lies on a data path.
+    # Registers are crossed at their data pin only, so the cell lies on a data path, and at most
+    # --registers of them, so that the flip shows at the port within a few cycles of a reset. Deeper
+    # behind a port whose change waits for a received flit, the difference lies beyond what a bounded
+    # search from the reset reaches, and the check ends undecided.
     seen = set()
-    queue = collections.deque(net for net in driver if net == args.port or net.startswith(args.port + "["))
+    queue = collections.deque((net, 0) for net in driver if net == args.port or net.startswith(args.port + "["))
     target = None
     while queue and target is None:
-        net = queue.popleft()
+        net, crossed = queue.popleft()
         name = driver.get(net)
         if name is None or name in seen:
             continue
@@ -43,10 +48,14 @@ def main():
         if re.match(r"AND2x\d+_", kind):
             target = name
             break
-        inputs = ["D"] if "D" in pins else [pin for pin in pins if pin not in OUTPUT_PINS]
-        queue.extend(pins[pin] for pin in inputs if pin in pins)
+        if "D" in pins:
+            if crossed == args.registers:
+                continue
+            queue.append((pins["D"], crossed + 1))
+        else:
+            queue.extend((pins[pin], crossed) for pin in pins if pin not in OUTPUT_PINS)
     if target is None:
-        sys.exit(f"no AND2 cell lies behind {args.port}")
+        sys.exit(f"no AND2 cell lies behind {args.port} within {args.registers} register(s)")
 
     # FLIP
     kind, _, match = cells[target]
