@@ -37,7 +37,7 @@ endef
 # $(1) is the level. Before the call the level sets $(1)_EQ_NETLIST (its last layout netlist),
 # $(1)_EQ_CLOCKS, $(1)_EQ_BOXES (modules that stay black boxes), $(1)_EQ_REMOVED (outputs that the
 # scan chains drive and the RTL ties off) and $(1)_EQ_FAULT_PORT (the output behind which the fault
-# case flips a gate).
+# case flips a gate, in the input cone of that output's register).
 define eqcheck_level
 
 $(1)_EQ = $$(EQCHECK_DIR)/$(1)
@@ -114,7 +114,10 @@ cta_port_EQ_NETLIST ?= build/cta_port/final/cta_port.v
 cta_port_EQ_CLOCKS = clk_core clk_rx
 cta_port_EQ_BOXES =
 cta_port_EQ_REMOVED =
-cta_port_EQ_FAULT_PORT = crd_valid
+# crd_init: its register's input holds an AND gate with the block reset, so the flip shows a few
+# cycles after reset. Behind crd_valid the nearest one lies behind cfg_enable's register, and its
+# effect waits for the aligner's lock; that job ended undecided (exit 2) after 455 s.
+cta_port_EQ_FAULT_PORT = crd_init
 $(eval $(call eqcheck_level,cta_port))
 
 # The partitions stay boxes, and so do the SRAMs, which have no function in their Liberty.
