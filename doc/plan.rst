@@ -819,11 +819,8 @@ register bus alone).
 (``flow/scripts/cell_counts.tcl``) count each level's placed and final
 database by kind; a cell that can't be classed fails the count. Taps,
 fillers and decaps are not counted as placed logic. The partition's figures
-are those of the layout that the sign-off runs p08 and p09 judged; the top's
-are those of t10 (flow of 5e66fc0), the layout of the whole run t10, whose
-two ECO stages after routing added 16 cells and took out 6; t11 (199692d)
-has the same counts; the top's
-placement is that of t07 run 7, which the later flow still builds.
+are those of p13's layout (4765c5d), the top's those of t12's (2177bdc),
+counted at commit ff16408.
 
 .. list-table:: Cells by kind
    :header-rows: 1
@@ -834,49 +831,48 @@ placement is that of t07 run 7, which the later flow still builds.
      - ``cta_top`` placed
      - ``cta_top`` final
    * - logic from synthesis
-     - 32,315
-     - 32,178
-     - 61,339
-     - 61,334
+     - 32,039
+     - 31,869
+     - 61,360
+     - 61,359
    * - tie cells and scan chain ends
      - 16
      - 16
-     - 64
-     - 64
+     - 63
+     - 63
    * - port buffers
      - 524
-     - 522
-     - 8,213
-     - 8,211
+     - 523
+     - 8,141
+     - 8,139
    * - clock tree buffers
      - 0
-     - 846
+     - 834
      - 0
-     - 1,320
+     - 1,197
    * - timing repair buffers and gates
-     - 2,831
-     - 2,948
-     - 43,783
-     - 94,622
+     - 2,818
+     - 3,012
+     - 41,603
+     - 94,376
    * - hold delay cells
+     - 1
+     - 5,518
      - 0
-     - 6,274
-     - 0
-     - 15,336
+     - 13,625
    * - placed logic
-     - 35,686
-     - 42,784
-     - 113,399
-     - 180,887
+     - 35,398
+     - 41,772
+     - 111,167
+     - 178,759
 
 The requirements give about 290,000 cells for the whole design as placed,
 close to the sum of the two synthesis estimates (8 x 32,000 + 33,000). The
-layouts measure 398,887 placed (38% over) and 523,159 after routing:
-8 x 35,686 + 113,399 and 8 x 42,784 + 180,887. Most of the excess is the
+layouts measure 394,351 placed (36% over) and 512,935 after routing:
+8 x 35,398 + 111,167 and 8 x 41,772 + 178,759. Most of the excess is the
 top's repair buffers on the long data nets to the fabric ports and across
-the pass-through strips (43,783 at placement, 94,622 after routing), and the
-top's own logic at nearly twice its estimate. The top's port buffers grew
-by 444 since t05, when the partitions' outputs kept theirs (b1ca481).
+the pass-through strips (41,603 at placement, 94,376 after routing), and the
+top's own logic at nearly twice its estimate.
 
 RTL freeze
 ~~~~~~~~~~

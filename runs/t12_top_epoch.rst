@@ -127,6 +127,20 @@ all four sessions.
 inside a partition copy; insertion 703.8, 866.7 and 816.2 ps at SS (missed,
 pending row) and 411.5, 478.7 and 451.0 ps at FF.
 
-Not done on this layout: the views against flat timing, the clock pair
-report, the cell counts by unit and the hand-off. The margins of flat
-timing are small (+0.1 ps setup, +1.6 ps shift hold at FF).
+The margins of flat timing are small (+0.1 ps setup, +1.6 ps shift hold at
+FF).
+
+Made afterwards on this layout, at commit ff16408:
+
+- ``make cta_top-clock-pairs``: every pair met at SS and FF
+  (``runs/clock_pairs/``).
+- ``make cta_top-views``: failed. The functional groups agree within 5.0 ps
+  (SS) and 2.0 ps (FF); the reset and ``scan_out`` groups end at the pin in
+  the views and at a register flat, and ``scan_in`` hold reads 208.1 ps
+  through the views against 167.2 ps flat at SS (85.5 against 69.6 ps at
+  FF), 41.4 and 16.2 ps apart, against 18.1 and 6.7 ps on t11
+  (``runs/views/``).
+- ``make cta_top-cell-counts`` and ``make cta_port-cell-counts``: 111,167
+  placed and 178,759 routed cells of the top's logic, 35,398 and 41,772 of
+  the partition's; 394,351 and 512,935 in the whole design
+  (``doc/plan.rst``, Size).
