@@ -525,11 +525,15 @@ partition's ``rst_n``.
 divider, on the early tap, needs hold delay at FF against ``phase_qtr``'s
 clock at the end of the top's balancing chain; the half divider launches
 about 80 ps later at SS through the same gate, so hold cells after the gate
-cost it its setup (-22.2 ps at SS in t09, run 2). An ECO on the routed
-database (``flow/cta_top/route/phase_hold_eco.tcl``) moves one hold cell
-from after the gate onto the quarter divider's own input and adds one
-``HB2xp67`` there, since sign-off read that hold 19.8 ps shorter than the
-layout's check (record t09, runs 3 and 4).
+cost it its setup (-22.2 ps at SS in t09, run 2; -57.8 ps in the routed
+check on p13's partition). An ECO on the routed database
+(``flow/cta_top/route/phase_trim_eco.tcl``) takes the hold cells nearest the
+gate out of the chains ahead of ``phase_half`` (two) and ``phase_qtr``
+(three), and puts two ``HB2xp67`` on the gate's input from the quarter
+divider, which keeps that path's hold (record t12). The ECO of t09 to t11,
+which moved one hold cell onto that input, found none to move on t12's
+layout and is kept out of the build (``flow/cta_top/retired/``; it runs at
+commit a9e6d02).
 
 The phase registers also drive the ``phase_*`` ports on the west edge, about
 480 um away by the Manhattan route. The repair after the clock tree built one

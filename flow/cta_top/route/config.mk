@@ -39,11 +39,6 @@ export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ROUTE_SETUP_MARGIN = 20
 # The delay cell that flow/cta_top/route/scan_hold_eco.tcl puts ahead of each partition's scan_in.
 export SCAN_HOLD_CELL = HB4xp67_ASAP7_75t_R
-# The delay cell that route/phase_hold_eco.tcl moves onto the quarter divider's own branch.
-export PHASE_HOLD_CELL = HB4xp67_ASAP7_75t_R
-# The delay cell that it adds after the moved one, for sign-off's hold on that path.
-export PHASE_EXTRA_CELL = HB2xp67_ASAP7_75t_R
-
 # The hold cells that route/phase_trim_eco.tcl takes out of the chains ahead of phase_half and
 # phase_qtr (about 41 ps each at SS and 16 at FF), and the delay cells it puts on the quarter divider's
 # own input to phase_qtr (about 57 and 20 ps each).

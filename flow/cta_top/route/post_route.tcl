@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] .. .. scripts route post_route.tcl]
 source [file join [file dirname [info script]] scan_hold_eco.tcl]
-source [file join [file dirname [info script]] phase_hold_eco.tcl]
 source [file join [file dirname [info script]] phase_trim_eco.tcl]
 source [file join [file dirname [info script]] phase_output_eco.tcl]
 source [file join [file dirname [info script]] crd_hold_eco.tcl]

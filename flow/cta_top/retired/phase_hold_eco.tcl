@@ -1,3 +1,8 @@
+# NOT IN THE BUILD. On the layout of t12 (2177bdc) this ECO found no cell to move (FLW-0984), so it
+# was taken out of route/post_route.tcl. It runs as flow/cta_top/route/phase_hold_eco.tcl at commit
+# a9e6d02, with PHASE_HOLD_CELL = HB4xp67_ASAP7_75t_R (the delay cell that moves onto the quarter
+# divider's own branch) and PHASE_EXTRA_CELL = HB2xp67_ASAP7_75t_R (the cell added after it) set in
+# route/config.mk there. Its paths count from the route folder.
 # ECO: THE QUARTER DIVIDER'S HOLD DELAY ON ITS OWN BRANCH
 # phase_qtr samples both dividers through one AND gate. The quarter divider runs on the early tap
 # (clk_qtr_tap), so at FF its path to phase_qtr needs hold delay against phase_qtr's clock, which comes
