@@ -1145,8 +1145,12 @@ timing of the routed levels (t05 run 6, ``make cta_top-flat-clocks-SS``)
 puts the eight partitions' mean ``clk_core`` arrivals at 716 to 747 ps
 against 729.5 ps over all 94,062 registers, so the offset lies within
 +-18 ps, and the budgets stand. The partition's timing views agree with
-flat timing within 5.6 ps at SS and 2.0 ps at FF on every functional pin
-group (``make cta_top-views``, ``runs/views/``). The views do not see
+flat timing within 5.0 ps at SS and 2.0 ps at FF on every functional pin
+group and on ``scan_in`` (``make cta_top-views`` on t12, ``runs/views/``).
+A path that starts at a top input is compared by its slack less its arrival
+at the port, since the input's delay counts from the mean register clock
+arrival, which flat timing takes over the partitions' registers too: 598.0
+ps at SS, against 642.2 ps through the views. The views do not see
 ``scan_en`` held at 0 inside the partition, so at the top they keep the
 scan ports' arcs, which flat timing blocks, and they leave out the removal
 checks of the partition's reset inputs, which flat timing keeps.

@@ -138,7 +138,12 @@ Made afterwards on this layout, at commit ff16408:
   (SS) and 2.0 ps (FF); the reset and ``scan_out`` groups end at the pin in
   the views and at a register flat, and ``scan_in`` hold reads 208.1 ps
   through the views against 167.2 ps flat at SS (85.5 against 69.6 ps at
-  FF), 41.4 and 16.2 ps apart, against 18.1 and 6.7 ps on t11
+  FF), 41.4 and 16.2 ps apart, against 18.1 and 6.7 ps on t11. The input's
+  delay counts from the mean clock arrival of the registers: 642.2 ps at SS
+  through the views (the top's registers), 598.0 ps flat (the partitions'
+  too), 359.0 and 341.9 ps at FF. With that arrival taken out of the slack
+  (commit after 281217e), ``scan_in`` agrees within 3.5 ps (SS) and 1.4 ps
+  (FF), and the check fails on the reset and ``scan_out`` groups alone
   (``runs/views/``).
 - ``make cta_top-cell-counts`` and ``make cta_port-cell-counts``: 111,167
   placed and 178,759 routed cells of the top's logic, 35,398 and 41,772 of

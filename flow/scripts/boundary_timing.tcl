@@ -26,6 +26,9 @@ set_propagated_clock [all_clocks]
 # The worst path through each group of a partition copy's pins, for setup and for hold. Paths that end
 # at a top port are compared by their arrival, since the port's budget counts from the mean register
 # clock arrival, which differs between the views and the flat netlist. Others are compared by slack.
+# A path that starts at a top port also gets its arrival there: the input's delay counts from that
+# mean too, which flat timing takes over the partitions' registers as well (598.0 ps at SS against
+# 642.2 ps through the views on t12), so the comparison takes that arrival out of the slack.
 set lines {}
 foreach instance $::env(BOUNDARY_INSTANCES) {
   foreach {group patterns} $::env(BOUNDARY_GROUPS) {
@@ -39,7 +42,7 @@ foreach instance $::env(BOUNDARY_INSTANCES) {
     foreach {check delay} {setup max hold min} {
       set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
       if {![llength $paths]} {
-        lappend lines [list $instance $group $check none - -]
+        lappend lines [list $instance $group $check none - - -]
         continue
       }
       set path [lindex $paths 0]
@@ -47,7 +50,11 @@ foreach instance $::env(BOUNDARY_INSTANCES) {
       set kind [expr {[get_property $endpoint is_port] ? "port" : "register"}]
       set slack [format %.1f [get_property $path slack]]
       set arrival [format %.1f [get_property $path arrival]]
-      lappend lines [list $instance $group $check $kind $slack $arrival]
+      set launch -
+      if {[get_property [get_property $path startpoint] is_port]} {
+        set launch [format %.1f [get_property [lindex [get_property $path points] 0] arrival]]
+      }
+      lappend lines [list $instance $group $check $kind $slack $arrival $launch]
     }
   }
 }

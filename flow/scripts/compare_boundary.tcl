@@ -9,11 +9,11 @@ proc read_lines {file} {
   set found {}
   set handle [open $file]
   foreach line [split [string trim [read $handle]] \n] {
-    if {[llength $line] != 6} {
+    if {[llength $line] != 7} {
       error "$file: unparsed line '$line'"
     }
-    lassign $line instance group check kind slack arrival
-    dict set found [list $group $check] $instance [list $kind $slack $arrival]
+    lassign $line instance group check kind slack arrival launch
+    dict set found [list $group $check] $instance [list $kind $slack $arrival $launch]
   }
   close $handle
   if {![dict size $found]} {
@@ -29,7 +29,9 @@ if {[lsort [dict keys $view]] ne [lsort [dict keys $flat]]} {
 }
 
 # One row for each group and check: the worst value of each side and the largest difference of one
-# partition copy. Paths to a top port compare by arrival, the others by slack.
+# partition copy. Paths to a top port compare by arrival, the others by slack; where the path starts
+# at a top port, by its slack less its arrival at that port for hold (plus it for setup), since the
+# input's delay counts from a mean clock arrival that differs between the two.
 set out [open $output w]
 set failed 0
 set mismatched {}
@@ -44,8 +46,8 @@ foreach key [lsort [dict keys $view]] {
     if {![dict exists $flat $key $instance]} {
       error "$group $check: no flat path for $instance"
     }
-    lassign $entry view_kind view_slack view_arrival
-    lassign [dict get $flat $key $instance] flat_kind flat_slack flat_arrival
+    lassign $entry view_kind view_slack view_arrival view_launch
+    lassign [dict get $flat $key $instance] flat_kind flat_slack flat_arrival flat_launch
     if {$view_kind eq "none" && $flat_kind eq "none"} {
       continue
     }
@@ -53,10 +55,20 @@ foreach key [lsort [dict keys $view]] {
       dict set mismatched $key "$instance: worst path ends at a $view_kind in the views, at a $flat_kind flat"
       continue
     }
+    if {($view_launch eq "-") != ($flat_launch eq "-")} {
+      dict set mismatched $key "$instance: worst path starts at a top port on one side only"
+      continue
+    }
     set index [expr {$view_kind eq "port" ? 2 : 1}]
     set compared [expr {$view_kind eq "port" ? "arrival" : "slack"}]
     set a [lindex $entry $index]
     set b [lindex [dict get $flat $key $instance] $index]
+    if {$index == 1 && $view_launch ne "-"} {
+      set sign [expr {$check eq "hold" ? -1 : 1}]
+      set a [expr {$a + $sign * $view_launch}]
+      set b [expr {$b + $sign * $flat_launch}]
+      set compared "slack-in"
+    }
     set largest [expr {max($largest, abs($a - $b))}]
     set lower_is_worse [expr {$index == 1 || $check eq "hold"}]
     if {$worst_view eq "" || ($lower_is_worse ? $a < $worst_view : $a > $worst_view)} { set worst_view $a }
