@@ -407,3 +407,15 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0 (502 of 2,508 windows)
      - 21,940.0
      - `t12 <t12_top_epoch.rst>`_
+   * - t13
+     - ``cta_top``
+     - 281217e
+     - no-op phase hold ECO out of the build; same DEF and netlist as t12;
+       whole sign-off run, recorded: 28 pass, clocks open (tool row)
+     - +7.3
+     - 0
+     - +6.7
+     - none
+     - 0 (502 of 2,508 windows)
+     - 21,940.0
+     - `t13 <t13_top_rerun.rst>`_

@@ -49,42 +49,48 @@ set_input_delay -clock clk_rx -min 30 [get_ports {phy_data[*] phy_valid}]
 # CREDIT UPDATES
 # The top's 256 ps output budget, plus 30 ps for its wire and output buffer and 10 ps for the offset
 # between this partition's mean clock arrival and the top's.
-set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -max 300 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -max 300 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
     crd_retry_seq[*] crd_rsp[*] crd_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -min 0 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -min 0 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
     crd_retry_seq[*] crd_rsp[*] crd_valid}]
 
 # DIVIDER PHASE
-# From clk_core registers above the partition: 40% of the cycle for clock-to-output and column wire.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -max 256 [get_ports {phase_half phase_qtr}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -min 0 [get_ports {phase_half phase_qtr}]
+# The top's phase registers are clocked at the end of its balancing chain, and their nets run to all
+# eight partitions. After the top's clock tree they reached the farthest partition's pin about 370 ps
+# after this partition's mean register clock at SS, net of the clock pessimism that the top removes,
+# and the nearest one at least 37 ps after it at FF (237 ps after its clk_core pin, whose registers
+# are clocked at most 200 ps after the pin; record p13). The budgets keep 30 ps of that for the top's
+# routing and 7 ps for hold. The 256 ps budget used before let the enable of the 64 descriptor
+# registers grow until the top missed it by 43 ps.
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -max 400 [get_ports {phase_half phase_qtr}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -min 30 [get_ports {phase_half phase_qtr}]
 
 # CONFIGURATION AND FREES
 # From clk_half and clk_qtr registers in the column above. The divided clocks reach their registers
 # about 115 ps after clk_core (765 against 650 ps of insertion), so with about 120 ps of clock-to-output
 # and 60 ps of column wire these arrive 300 ps into the core cycle.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -max 300 [get_ports {cfg_enable cfg_flit_256 qf_desc[*] qf_valid}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_enable cfg_flit_256 qf_desc[*] qf_valid}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -max 300 [get_ports {cfg_enable cfg_flit_256 qf_desc[*] qf_valid}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_enable cfg_flit_256 qf_desc[*] qf_valid}]
 
 # QUEUE WRITES AND STATUS
 # Captured by clk_half registers in the column above, which keep 40% of the core cycle for their wire
 # and setup.
-set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -max 256 [get_ports {qw_data[*] qw_desc[*] qw_half qw_valid sts_crc_error sts_discard sts_retry}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -min 0 [get_ports {qw_data[*] qw_desc[*] qw_half qw_valid sts_crc_error sts_discard sts_retry}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -max 256 [get_ports {qw_data[*] qw_desc[*] qw_half qw_valid sts_crc_error sts_discard sts_retry}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -min 0 [get_ports {qw_data[*] qw_desc[*] qw_half qw_valid sts_crc_error sts_discard sts_retry}]
 
 # TEST
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -max 256 [get_ports {scan_en scan_in}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -max 256 [get_ports {scan_out}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -max 256 [get_ports {scan_en scan_in}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -max 256 [get_ports {scan_out}]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out}]
 
 # RESETS
 # rst_n is released on clk_core by the clock generator above, and rst_rx_n comes from a top pin
 # about 10 um below, with the PHY budget's 256 ps and 30 ps of wire and buffer.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -max 256 [get_ports {rst_n}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_hold[4].data[127]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n}]
-set_input_delay -clock clk_rx -reference_pin [get_pins {u_rx_fifo.g_entry[1].data[60]$_DFF_P_/CLK}] -max 290 [get_ports {rst_rx_n}]
-set_input_delay -clock clk_rx -reference_pin [get_pins {u_rx_fifo.g_entry[1].data[60]$_DFF_P_/CLK}] -min 0 [get_ports {rst_rx_n}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -max 256 [get_ports {rst_n}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[7].address[36]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n}]
+set_input_delay -clock clk_rx -reference_pin [get_pins {u_rx_fifo.g_entry[6].data[119]$_DFF_P_/CLK}] -max 290 [get_ports {rst_rx_n}]
+set_input_delay -clock clk_rx -reference_pin [get_pins {u_rx_fifo.g_entry[6].data[119]$_DFF_P_/CLK}] -min 0 [get_ports {rst_rx_n}]
 
 # Both resets assert asynchronously and are released through a synchronizer in each domain, so their
 # release is not held to a hold check. The bound keeps both clock latencies, because the input delay

@@ -112,25 +112,25 @@ set_load 5 [get_ports {cfg_enable cfg_flit_256 clk_core clk_rx phase_half phase_
 
 # PORTS
 # 40% of the shift cycle in and out.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -max 2000 [get_ports {cfg_enable cfg_flit_256 phase_half phase_qtr phy_data[*] phy_valid qf_desc[*]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -max 2000 [get_ports {cfg_enable cfg_flit_256 phase_half phase_qtr phy_data[*] phy_valid qf_desc[*]
     qf_valid scan_in}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_enable cfg_flit_256 phase_half phase_qtr phy_data[*] phy_valid qf_desc[*]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -min 0 [get_ports {cfg_enable cfg_flit_256 phase_half phase_qtr phy_data[*] phy_valid qf_desc[*]
     qf_valid scan_in}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -max 2000 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -max 2000 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
     crd_retry_seq[*] crd_rsp[*] crd_valid qw_data[*] qw_desc[*] qw_half qw_valid
     scan_out sts_crc_error sts_discard sts_retry}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -min 0 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
+set_output_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -min 0 [get_ports {crd_ack_seq[*] crd_data[*] crd_epoch[*] crd_init crd_io[*] crd_req[*] crd_retry
     crd_retry_seq[*] crd_rsp[*] crd_valid qw_data[*] qw_desc[*] qw_half qw_valid
     scan_out sts_crc_error sts_discard sts_retry}]
 
 # clk_rx reaches nothing in this mode, but as an input it still gets a budget.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -max 2000 [get_ports {clk_rx}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -min 0 [get_ports {clk_rx}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -max 2000 [get_ports {clk_rx}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -min 0 [get_ports {clk_rx}]
 
 # RESETS
 # The resets keep the functional budget, within the one core cycle that bounds them below.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -max 256 [get_ports {rst_n rst_rx_n}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_flit_aligner.g_entry[4].data[120]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n rst_rx_n}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -max 256 [get_ports {rst_n rst_rx_n}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_order_tracker.g_entry[38].address[34]$_DFF_P_/CLK}] -min 0 [get_ports {rst_n rst_rx_n}]
 
 # Both resets assert asynchronously and are released through a synchronizer in each domain, so their
 # release is not held to a hold check. The bound keeps both clock latencies, because the input delay

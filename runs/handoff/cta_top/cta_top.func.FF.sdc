@@ -117,7 +117,7 @@ set_input_delay -clock clk_rx7 -max 256 [get_ports {phy_p7_data[*] phy_p7_valid}
 set_input_delay -clock clk_rx7 -min 40 [get_ports {phy_p7_data[*] phy_p7_valid}]
 
 # CREDIT UPDATES
-set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_reset_delay[1]$_DFF_PN0_/CLK}] -max 256 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.phase_half$_DFF_P_/CLK}] -max 256 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
     crd_p0_req[*] crd_p0_retry crd_p0_retry_seq[*] crd_p0_rsp[*] crd_p0_valid
     crd_p1_ack_seq[*] crd_p1_data[*] crd_p1_epoch[*] crd_p1_init crd_p1_io[*]
     crd_p1_req[*] crd_p1_retry crd_p1_retry_seq[*] crd_p1_rsp[*] crd_p1_valid
@@ -133,7 +133,7 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_rese
     crd_p6_req[*] crd_p6_retry crd_p6_retry_seq[*] crd_p6_rsp[*] crd_p6_valid
     crd_p7_ack_seq[*] crd_p7_data[*] crd_p7_epoch[*] crd_p7_init crd_p7_io[*]
     crd_p7_req[*] crd_p7_retry crd_p7_retry_seq[*] crd_p7_rsp[*] crd_p7_valid}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_reset_delay[1]$_DFF_PN0_/CLK}] -min 0 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.phase_half$_DFF_P_/CLK}] -min 0 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
     crd_p0_req[*] crd_p0_retry crd_p0_retry_seq[*] crd_p0_rsp[*] crd_p0_valid
     crd_p1_ack_seq[*] crd_p1_data[*] crd_p1_epoch[*] crd_p1_init crd_p1_io[*]
     crd_p1_req[*] crd_p1_retry crd_p1_retry_seq[*] crd_p1_rsp[*] crd_p1_valid
@@ -151,35 +151,35 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_rese
     crd_p7_req[*] crd_p7_retry crd_p7_retry_seq[*] crd_p7_rsp[*] crd_p7_valid}]
 
 # FABRIC
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -max 1150 [get_ports {fab_p0_ready fab_p1_ready fab_p2_ready fab_p3_ready fab_p4_ready fab_p5_ready
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -max 1150 [get_ports {fab_p0_ready fab_p1_ready fab_p2_ready fab_p3_ready fab_p4_ready fab_p5_ready
     fab_p6_ready fab_p7_ready}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -min 0 [get_ports {fab_p0_ready fab_p1_ready fab_p2_ready fab_p3_ready fab_p4_ready fab_p5_ready
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -min 0 [get_ports {fab_p0_ready fab_p1_ready fab_p2_ready fab_p3_ready fab_p4_ready fab_p5_ready
     fab_p6_ready fab_p7_ready}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -max 1150 [get_ports {fab_p0_data[*] fab_p0_desc[*] fab_p0_valid fab_p1_data[*] fab_p1_desc[*]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -max 1150 [get_ports {fab_p0_data[*] fab_p0_desc[*] fab_p0_valid fab_p1_data[*] fab_p1_desc[*]
     fab_p1_valid fab_p2_data[*] fab_p2_desc[*] fab_p2_valid fab_p3_data[*]
     fab_p3_desc[*] fab_p3_valid fab_p4_data[*] fab_p4_desc[*] fab_p4_valid
     fab_p5_data[*] fab_p5_desc[*] fab_p5_valid fab_p6_data[*] fab_p6_desc[*]
     fab_p6_valid fab_p7_data[*] fab_p7_desc[*] fab_p7_valid}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -min 0 [get_ports {fab_p0_data[*] fab_p0_desc[*] fab_p0_valid fab_p1_data[*] fab_p1_desc[*]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -min 0 [get_ports {fab_p0_data[*] fab_p0_desc[*] fab_p0_valid fab_p1_data[*] fab_p1_desc[*]
     fab_p1_valid fab_p2_data[*] fab_p2_desc[*] fab_p2_valid fab_p3_data[*]
     fab_p3_desc[*] fab_p3_valid fab_p4_data[*] fab_p4_desc[*] fab_p4_valid
     fab_p5_data[*] fab_p5_desc[*] fab_p5_valid fab_p6_data[*] fab_p6_desc[*]
     fab_p6_valid fab_p7_data[*] fab_p7_desc[*] fab_p7_valid}]
 
 # PASS-THROUGH BUS
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -max 1400 [get_ports {pt_in[*]}]
-set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -min 0 [get_ports {pt_in[*]}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -max 1280 [get_ports {pt_out[*]}]
-set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox2.fab_data[193]$_DFFE_PP_/CLK}] -min 0 [get_ports {pt_out[*]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -max 1400 [get_ports {pt_in[*]}]
+set_input_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -min 0 [get_ports {pt_in[*]}]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -max 1280 [get_ports {pt_out[*]}]
+set_output_delay -clock clk_qtr -reference_pin [get_pins {u_gearbox7.qf_desc[60]$_DFF_P_/CLK}] -min 0 [get_ports {pt_out[*]}]
 
 # REGISTERS
-set_input_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -max 640 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready
+set_input_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -max 640 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready
     s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -min 0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready
+set_input_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -min 0 [get_ports {s_axi_araddr[*] s_axi_arvalid s_axi_awaddr[*] s_axi_awvalid s_axi_bready
     s_axi_rready s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -max 640 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -max 640 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*]
     s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -min 0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -min 0 [get_ports {s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*]
     s_axi_rresp[*] s_axi_rvalid s_axi_wready}]
 
 # READ CAPTURE TO GEARBOX
@@ -2537,24 +2537,24 @@ set_multicycle_path -hold -start 1 -from [get_cells {u_queue0.candidate_desc[0]$
 # DIVIDER PHASE AND TEST
 # Chains 0 to 7 start and end on clk_core flops of the partitions. The top's own chains 8 to 15 start
 # and end on clk_half flops, because nearly all of the top's scan flops run on the divided clocks.
-set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_reset_delay[1]$_DFF_PN0_/CLK}] -max 256 [get_ports {phase_half phase_qtr scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.phase_half$_DFF_P_/CLK}] -max 256 [get_ports {phase_half phase_qtr scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_reset_delay[1]$_DFF_PN0_/CLK}] -min 0 [get_ports {phase_half phase_qtr scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.phase_half$_DFF_P_/CLK}] -min 0 [get_ports {phase_half phase_qtr scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
     scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_reset_delay[1]$_DFF_PN0_/CLK}] -max 256 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.phase_half$_DFF_P_/CLK}] -max 256 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] test_mode}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.port_reset_delay[1]$_DFF_PN0_/CLK}] -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_clock_gen.phase_half$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
     scan_in[6] scan_in[7] test_mode}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -max 512 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -max 512 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
     scan_out[14] scan_out[15]}]
-set_output_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+set_output_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
     scan_out[14] scan_out[15]}]
 
 # The top's chains start on falling-edge clk_half registers, the SRAM input registers that lead them,
 # so their scan inputs count from the falling edge.
-set_input_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -clock_fall -max 512 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -clock_fall -max 512 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
     scan_in[15]}]
-set_input_delay -clock clk_half -reference_pin [get_pins {u_queue0.candidate_low[192]$_DFFE_PP_/CLK}] -clock_fall -min 0 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+set_input_delay -clock clk_half -reference_pin [get_pins {u_queue6.low_capture[79]$_DFF_P_/CLK}] -clock_fall -min 0 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
     scan_in[15]}]
 
 # The scan ports carry data only in shift. Here scan_en is held at 0: every scan flop then takes its
@@ -2608,14 +2608,13 @@ set_false_path -hold -from [get_cells {u_clock_gen.u_core_reset_sync.rst_sync_n$
     u_clock_gen.port_reset_delay[1]$_DFF_PN0_
     u_clock_gen.port_reset_delay[2]$_DFF_PN0_
     u_clock_gen.port_reset_delay[3]$_DFF_PN0_
-    u_clock_gen.port_reset_delay[3]$_DFF_PN0__73865
+    u_clock_gen.port_reset_delay[3]$_DFF_PN0__60757
     u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0_
-    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__73862
-    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__73863
+    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__60754
+    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__60755
     u_clock_gen.u_half_reset_sync.rst_sync_n$_DFF_PN0_
     u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0_
-    u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0__73858
-    u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0__73859
+    u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0__60756
     u_clock_gen.u_qtr_reset_sync.rst_sync_n$_DFF_PN0_}]
 
 # PHY CROSSINGS

@@ -143,7 +143,7 @@ set_load 5 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_i
 # still get a budget. Each input gets one budget: once the clock tree is built, an input delay counts
 # from a reference pin, and the timer can then neither replace nor unset it, so the resets and the
 # top's chain heads, whose budgets follow, are left out of this set.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[55]$_DFF_P_/CLK}] -max 2000 [get_ports {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_rx4 clk_rx5 clk_rx6 clk_rx7 fab_p0_ready
+set_input_delay -clock clk_core -reference_pin [get_pins {u_queue0.candidate_high[152]$_DFFE_PP_/CLK}] -max 2000 [get_ports {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_rx4 clk_rx5 clk_rx6 clk_rx7 fab_p0_ready
     fab_p1_ready fab_p2_ready fab_p3_ready fab_p4_ready fab_p5_ready fab_p6_ready
     fab_p7_ready phy_p0_data[*] phy_p0_valid phy_p1_data[*] phy_p1_valid
     phy_p2_data[*] phy_p2_valid phy_p3_data[*] phy_p3_valid phy_p4_data[*]
@@ -152,7 +152,7 @@ set_input_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[
     s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*]
     s_axi_wstrb[*] s_axi_wvalid scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
     scan_in[4] scan_in[5] scan_in[6] scan_in[7] test_mode}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[55]$_DFF_P_/CLK}] -min 0 [get_ports {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_rx4 clk_rx5 clk_rx6 clk_rx7 fab_p0_ready
+set_input_delay -clock clk_core -reference_pin [get_pins {u_queue0.candidate_high[152]$_DFFE_PP_/CLK}] -min 0 [get_ports {clk_rx0 clk_rx1 clk_rx2 clk_rx3 clk_rx4 clk_rx5 clk_rx6 clk_rx7 fab_p0_ready
     fab_p1_ready fab_p2_ready fab_p3_ready fab_p4_ready fab_p5_ready fab_p6_ready
     fab_p7_ready phy_p0_data[*] phy_p0_valid phy_p1_data[*] phy_p1_valid
     phy_p2_data[*] phy_p2_valid phy_p3_data[*] phy_p3_valid phy_p4_data[*]
@@ -161,7 +161,7 @@ set_input_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[
     s_axi_awaddr[*] s_axi_awvalid s_axi_bready s_axi_rready s_axi_wdata[*]
     s_axi_wstrb[*] s_axi_wvalid scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]
     scan_in[4] scan_in[5] scan_in[6] scan_in[7] test_mode}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[55]$_DFF_P_/CLK}] -max 2000 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_queue0.candidate_high[152]$_DFFE_PP_/CLK}] -max 2000 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
     crd_p0_req[*] crd_p0_retry crd_p0_retry_seq[*] crd_p0_rsp[*] crd_p0_valid
     crd_p1_ack_seq[*] crd_p1_data[*] crd_p1_epoch[*] crd_p1_init crd_p1_io[*]
     crd_p1_req[*] crd_p1_retry crd_p1_retry_seq[*] crd_p1_rsp[*] crd_p1_valid
@@ -184,7 +184,7 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture
     fab_p6_valid fab_p7_data[*] fab_p7_desc[*] fab_p7_valid phase_half phase_qtr
     pt_out[*] s_axi_arready s_axi_awready s_axi_bresp[*] s_axi_bvalid s_axi_rdata[*]
     s_axi_rresp[*] s_axi_rvalid s_axi_wready scan_out[*]}]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[55]$_DFF_P_/CLK}] -min 0 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_queue0.candidate_high[152]$_DFFE_PP_/CLK}] -min 0 [get_ports {crd_p0_ack_seq[*] crd_p0_data[*] crd_p0_epoch[*] crd_p0_init crd_p0_io[*]
     crd_p0_req[*] crd_p0_retry crd_p0_retry_seq[*] crd_p0_rsp[*] crd_p0_valid
     crd_p1_ack_seq[*] crd_p1_data[*] crd_p1_epoch[*] crd_p1_init crd_p1_io[*]
     crd_p1_req[*] crd_p1_retry crd_p1_retry_seq[*] crd_p1_rsp[*] crd_p1_valid
@@ -210,9 +210,9 @@ set_output_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture
 
 # The top's own chains start on falling-edge registers, the register slices' and SRAM input registers
 # at the bottom of each column, so their scan inputs count from the falling edge.
-set_input_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[55]$_DFF_P_/CLK}] -clock_fall -max 2000 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_queue0.candidate_high[152]$_DFFE_PP_/CLK}] -clock_fall -max 2000 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
     scan_in[15]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_queue4.desc_capture[55]$_DFF_P_/CLK}] -clock_fall -min 0 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_queue0.candidate_high[152]$_DFFE_PP_/CLK}] -clock_fall -min 0 [get_ports {scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
     scan_in[15]}]
 
 # RESETS
@@ -248,12 +248,11 @@ set_false_path -hold -from [get_cells {u_clock_gen.u_core_reset_sync.rst_sync_n$
     u_clock_gen.port_reset_delay[1]$_DFF_PN0_
     u_clock_gen.port_reset_delay[2]$_DFF_PN0_
     u_clock_gen.port_reset_delay[3]$_DFF_PN0_
-    u_clock_gen.port_reset_delay[3]$_DFF_PN0__73865
+    u_clock_gen.port_reset_delay[3]$_DFF_PN0__60757
     u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0_
-    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__73862
-    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__73863
+    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__60754
+    u_clock_gen.u_half_reset_sync.first_stage$_DFF_PN0__60755
     u_clock_gen.u_half_reset_sync.rst_sync_n$_DFF_PN0_
     u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0_
-    u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0__73858
-    u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0__73859
+    u_clock_gen.u_qtr_reset_sync.first_stage$_DFF_PN0__60756
     u_clock_gen.u_qtr_reset_sync.rst_sync_n$_DFF_PN0_}]
