@@ -419,3 +419,14 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0 (502 of 2,508 windows)
      - 21,940.0
      - `t13 <t13_top_rerun.rst>`_
+   * - p14
+     - ``cta_port``
+     - b30b3cc
+     - release run (``--release``) on p13's layout: 28 pass, nothing open
+     - +5.2
+     - 0
+     - +6.7
+     - none
+     - 0
+     - 7,901.0
+     - `p14 <p14_partition_release.rst>`_
