@@ -142,7 +142,7 @@ Made afterwards on this layout, at commit ff16408:
   delay counts from the mean clock arrival of the registers: 642.2 ps at SS
   through the views (the top's registers), 598.0 ps flat (the partitions'
   too), 359.0 and 341.9 ps at FF. With that arrival taken out of the slack
-  (commit after 281217e), ``scan_in`` agrees within 3.5 ps (SS) and 1.4 ps
+  (commit cea021f), ``scan_in`` agrees within 3.5 ps (SS) and 1.4 ps
   (FF), and the check fails on the reset and ``scan_out`` groups alone
   (``runs/views/``).
 - ``make cta_top-cell-counts`` and ``make cta_port-cell-counts``: 111,167

@@ -27,8 +27,8 @@ set_propagated_clock [all_clocks]
 # at a top port are compared by their arrival, since the port's budget counts from the mean register
 # clock arrival, which differs between the views and the flat netlist. Others are compared by slack.
 # A path that starts at a top port also gets its arrival there: the input's delay counts from that
-# mean too, which flat timing takes over the partitions' registers as well (598.0 ps at SS against
-# 642.2 ps through the views on t12), so the comparison takes that arrival out of the slack.
+# mean too, which flat timing takes over the partitions' registers as well, so the comparison takes
+# that arrival out of the slack.
 set lines {}
 foreach instance $::env(BOUNDARY_INSTANCES) {
   foreach {group patterns} $::env(BOUNDARY_GROUPS) {
