@@ -115,8 +115,8 @@ cta_port_EQ_CLOCKS = clk_core clk_rx
 cta_port_EQ_BOXES =
 cta_port_EQ_REMOVED =
 # crd_init: its register's input holds an AND gate with the block reset, so the flip shows a few
-# cycles after reset. Behind crd_valid the nearest one lies behind cfg_enable's register, and its
-# effect waits for the aligner's lock; that job ended undecided (exit 2) after 455 s.
+# cycles after reset. crd_valid's register has none; the nearest lies behind cfg_enable's register,
+# whose effect waits for the aligner's lock, beyond what the job decides.
 cta_port_EQ_FAULT_PORT = crd_init
 $(eval $(call eqcheck_level,cta_port))
 
