@@ -399,7 +399,10 @@ these rules:
   numbers its next protocol flit 0 and stamps every flit, null flits
   included, with the epoch on ``crd_pN_epoch``.
 - The partner sends flits without a break, null flits when it has nothing
-  else, also while it waits for ``crd_pN_init``. After ``rst_n`` the port
+  else, also while it waits for ``crd_pN_init``. These flits are of the
+  port's flit size: 68 bytes after ``rst_n`` until software sets CONTROL.
+  Software sets the same flit mode on both ends while the port is disabled,
+  and the partner changes its size only then. After ``rst_n`` the port
   reads the partner's epoch from these flits and sends ``crd_pN_init`` only
   once its aligner has locked on them.
 - A port reset, ``rst_n`` included, must last longer than one round trip of

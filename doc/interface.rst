@@ -133,7 +133,8 @@ slots of that channel still in the block, and with the next epoch on
 H + 2N + 5 after a CONTROL write that sets enable (H its handshake's edge).
 After ``rst_n`` it waits for the aligner to lock (see Epochs): it leaves 2
 edges after the CRC verdict of the flit that completes the lock, which is 9
-edges after the ``clk_rx`` edge that writes that flit's last beat, and at
+edges after the ``clk_rx`` edge that writes that flit's last beat, plus one
+edge for each earlier beat still waiting in the receive FIFO, and at
 the earliest at edge 30 after ``rst_n`` rises at the top (edge 19 after the
 partition's ``rst_n`` pin, with 68-byte flits). The link partner restarts its
 sequence numbers at 0 in that epoch when it takes ``crd_init``. No credit
