@@ -193,8 +193,10 @@ module cta_flit_aligner (
     sequence_ahead <= ~sequence_difference[7] & (sequence_difference != 8'd0);
   end
 
-  // The port epoch steps in the first cycle after the port reset ends, well before the first
-  // verdict, so this comparison never holds the epoch of the previous reset.
+  // The port epoch steps in the first cycle after a port reset ends, before the first verdict.
+  // After rst_n it is loaded two cycles after the verdict of the flit that completes the lock,
+  // which is still before the next verdict. This comparison therefore never holds the epoch of
+  // the previous reset.
   always_ff @(posedge clk) begin
     epoch_equal <= (header_epoch_pending == epoch);
   end
@@ -380,8 +382,8 @@ module cta_flit_aligner (
     end
   end
 
-  // A request is repeated every 512 cycles of replay wait. The timer also runs while hunting, but
-  // its requests are held back until lock.
+  // A request is repeated every 512 cycles of replay wait. The timer also runs while hunting, and
+  // a request that falls due then is dropped.
   always_ff @(posedge clk) begin
     if (!port_rst_n || !replay_wait || retry) begin
       retry_timer <= '0;
