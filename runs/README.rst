@@ -430,3 +430,15 @@ same corner. Overflow and DRC are n/a before global and detailed routing.
      - 0
      - 7,901.0
      - `p14 <p14_partition_release.rst>`_
+   * - t14
+     - ``cta_top``
+     - 1ab2e7f
+     - RTL comments only, same DEF and netlist as t12; clocks group alone
+       (``--only clocks``): 13 of 16 items, port skew open (tool row)
+     - +3.0 (routed check)
+     - 0
+     - +24.0 (routed check)
+     - none
+     - 0 (router)
+     - 21,940.0
+     - `t14 <t14_top_clocks_again.rst>`_
