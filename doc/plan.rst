@@ -171,8 +171,8 @@ entry read.
 
 A beat is therefore read at most 3 core cycles after it is written (4 with a
 late first stage), plus one cycle for each earlier beat still waiting in the
-FIFO, and the write side's view of the fill reaches 7 in steady
-flow. Eight entries are the round trip plus one entry of margin.
+FIFO, and the write side's view of the fill reaches 7 in steady flow. Eight
+entries are the round trip plus one entry of margin.
 
 **Clock offset.** ``clk_rx`` and ``clk_core`` are each within 100 ppm of
 1.5625 GHz and differ by at most 200 ppm. With a valid beat in each

@@ -5,7 +5,7 @@ The RTL's changes after t13 are two comment lines in
 ``rtl/cta_flit_aligner.sv``. ``make layout`` at commit 1ab2e7f synthesized
 the partition again to the same netlist, so no later stage ran, and the top's
 DEF and netlist are t12's (sha256 18478fd4... and 1c459ce8...). The routed
-check read the same slack as in t13 (partition setup +6.1 ps and hold
+check read the same slack as in p13 and t13 (partition setup +6.1 ps and hold
 +29.3 ps at SS, +110.3 ps and +7.2 ps at FF; top +3.0/+24.0 ps at SS,
 +183.0/+7.0 ps at FF; no router violation at either level).
 
